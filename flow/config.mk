@@ -79,6 +79,9 @@ export POST_GLOBAL_PLACE_TCL = $(DDC_ROOT)/flow/scripts/scan_stitch.tcl
 
 export PLACE_DENSITY = 0.60
 
+# Setup repair after legalization works to this margin, in ns
+export PLACE_SETUP_MARGIN = 0.2
+
 # ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
@@ -89,4 +92,10 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 100
 
 export SETUP_REPAIR_PASSES  = 50
+export SETUP_SLACK_MARGIN   = 0.05
 export HOLD_SLACK_MARGIN    = 0.05
+
+# Each macro clock leads its interface registers at the slow corner, and
+# is tapped from the root tree that far ahead, plus its gate's delay
+export MACRO_CLOCK_LEAD     = 1.5
+export MACRO_GATE_DELAY     = 0.3

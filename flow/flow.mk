@@ -16,11 +16,13 @@ OPENROAD     = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 STAGE_COMMON = flow/scripts/load.tcl $(SDC_FILE)
 
 # One OpenROAD session a stage, each writing its database and log. The
-# stages leave scan_en and test_mode free, so that repair sees the shift
-# paths too; reports and checks hold them in functional mode.
+# stages time the functional mode. The clock tree stage also repairs hold
+# in shift, from the shift constraints.
+export SHIFT_SDC_FILE = $(CURDIR)/flow/constraints/vcat_ddc_shift.sdc
+
 define stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	SDC_TEST_PINS_FREE=$(3) $(OPENROAD) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(2).tcl
+	$(OPENROAD) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(2).tcl
 endef
 
 .PHONY: synth floorplan place cts route final eco picture flow-ci
@@ -40,13 +42,13 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 # ---------------------------------------------------------------
 
 $(FLOW_RESULTS)/2_1_scan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scripts/scan_replace.tcl $(STAGE_COMMON)
-	$(call stage,2_1_scan,scan_replace,1)
+	$(call stage,2_1_scan,scan_replace)
 
 $(FLOW_RESULTS)/2_2_floorplan.odb: $(FLOW_RESULTS)/2_1_scan.odb flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(STAGE_COMMON)
-	$(call stage,2_2_floorplan,floorplan,1)
+	$(call stage,2_2_floorplan,floorplan)
 
 $(FLOW_RESULTS)/2_3_pdn.odb: $(FLOW_RESULTS)/2_2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON)
-	$(call stage,2_3_pdn,pdn,1)
+	$(call stage,2_3_pdn,pdn)
 
 floorplan: $(FLOW_RESULTS)/2_3_pdn.odb
 
@@ -58,12 +60,12 @@ floorplan: $(FLOW_RESULTS)/2_3_pdn.odb
 # POST_GLOBAL_PLACE_TCL, which the global placement stage sources.
 $(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_3_pdn.odb flow/scripts/global_place.tcl $(STAGE_COMMON) \
                                       $(POST_GLOBAL_PLACE_TCL)
-	$(call stage,3_1_global_place,global_place,1)
+	$(call stage,3_1_global_place,global_place)
 
 $(FLOW_RESULTS)/3_2_detail_place.odb: $(FLOW_RESULTS)/3_1_global_place.odb flow/scripts/detail_place.tcl \
                                       flow/scripts/report_place.tcl $(STAGE_COMMON)
-	$(call stage,3_2_detail_place,detail_place,1)
-	$(call stage,3_3_report,report_place,0)
+	$(call stage,3_2_detail_place,detail_place)
+	$(call stage,3_3_report,report_place)
 
 place: $(FLOW_RESULTS)/3_2_detail_place.odb
 
@@ -73,8 +75,8 @@ place: $(FLOW_RESULTS)/3_2_detail_place.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/report_cts.tcl \
                       $(STAGE_COMMON)
-	$(call stage,4_cts,cts,1)
-	$(call stage,4_cts_report,report_cts,0)
+	$(call stage,4_cts,cts)
+	$(call stage,4_cts_report,report_cts)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -86,13 +88,13 @@ export FLOW_FINAL = $(abspath $(FLOW_DIR))/final
 FLOW_OBJECTS      = $(abspath $(FLOW_DIR))/objects/ihp-sg13g2/vcat_ddc/base
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/scripts/global_route.tcl $(STAGE_COMMON)
-	$(call stage,5_1_grt,global_route,1)
+	$(call stage,5_1_grt,global_route)
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(STAGE_COMMON)
-	$(call stage,5_2_route,detail_route,1)
+	$(call stage,5_2_route,detail_route)
 
 $(FLOW_FINAL)/vcat_ddc.odb: $(FLOW_RESULTS)/5_2_route.odb flow/scripts/final.tcl $(STAGE_COMMON)
-	$(call stage,6_final,final,1)
+	$(call stage,6_final,final)
 
 # The platform's KLayout technology is copied with the LEF paths counted
 # from the DEF's folder, since KLayout drops the vias of a DEF whose LEFs
@@ -121,7 +123,7 @@ final: $(FLOW_FINAL)/vcat_ddc.gds
 
 # ECO_SPEF_SLOW and ECO_SPEF_FAST name extracted parasitics, when given
 eco: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl
-	$(call stage,7_eco,eco,1)
+	$(call stage,7_eco,eco)
 
 # ---------------------------------------------------------------
 # Layout picture
@@ -153,7 +155,7 @@ picture: flow/scripts/picture.tcl flow/scripts/picture.py
 # holds the legalized placement and the settings to the floorplan and scan
 # targets.
 flow-ci: $(FLOW_RESULTS)/3_2_detail_place.odb
-	$(call stage,flow_checks_func,flow_checks,0)
+	$(call stage,flow_checks_func,flow_checks)
 	SDC_FILE=$(CURDIR)/flow/constraints/vcat_ddc_shift.sdc \
 	  $(OPENROAD) -log $(FLOW_LOGS)/flow_checks_shift.log flow/scripts/flow_checks.tcl
 	CHECK_FLOORPLAN_DB=$(FLOW_RESULTS)/2_2_floorplan.odb CHECK_DB=$(FLOW_RESULTS)/3_2_detail_place.odb \

@@ -47,13 +47,33 @@ module ddc_xbar_out (
   // OR reduction
   // ==========================================================================
 
+  // The lanes are merged along each channel from west to east, a column of
+  // banks at a time, so that a channel's word passes each column once and
+  // only one word a channel crosses the macro rows. Banks of rows 1 and 2
+  // (bank % 4 below 2) face channel A, those of rows 3 and 4 channel B. The
+  // partial words are kept, so that synthesis cannot rebalance the OR
+  // across columns or channels.
+  (* keep *) logic [2:0][63:0] channel_a;
+  (* keep *) logic [2:0][63:0] channel_b;
   logic [63:0] merged;
 
-  always_comb begin
-    merged = '0;
-    for (int bank = 0; bank < 12; bank++)
-      merged = merged | lane_data[64*bank +: 64];
+  for (genvar column = 0; column < 3; column++) begin : g_column
+    logic [63:0] column_a;
+    logic [63:0] column_b;
+
+    assign column_a = lane_data[64*(4*column)     +: 64] | lane_data[64*(4*column + 1) +: 64];
+    assign column_b = lane_data[64*(4*column + 2) +: 64] | lane_data[64*(4*column + 3) +: 64];
+
+    if (column == 0) begin : g_first
+      assign channel_a[column] = column_a;
+      assign channel_b[column] = column_b;
+    end else begin : g_next
+      assign channel_a[column] = channel_a[column-1] | column_a;
+      assign channel_b[column] = channel_b[column-1] | column_b;
+    end
   end
+
+  assign merged = channel_a[2] | channel_b[2];
 
   // ==========================================================================
   // Output register and skid entry

@@ -34,15 +34,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ---------------------------------------------------------------
 
-# The flow may leave the test pins free (SDC_TEST_PINS_FREE = 1), so that
-# repair sees the shift paths too. They are then timed like the south pins.
-set test_pins_free [expr {[info exists ::env(SDC_TEST_PINS_FREE)] && $::env(SDC_TEST_PINS_FREE)}]
-
-if {!$test_pins_free} {
-  # Functional mode: no shift, and the reset synchronizers are not bypassed
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Functional mode: no shift, and the reset synchronizers are not bypassed
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------
 # Variation, drivers and loads
@@ -92,16 +86,17 @@ set_input_delay  {*}$core_clock -min 0.0 $south_inputs
 set_output_delay {*}$core_clock -max 4.4 $south_outputs
 set_output_delay {*}$core_clock -min 0.0 $south_outputs
 
-# South: scan chain ends, which carry data only in shift
-set_input_delay  {*}$core_clock -max 4.4 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports scan_in*]
+# South: scan chain ends, which carry data only in shift. Chain 0 starts
+# on the clk_bus flops of the west band, so its scan input is counted from
+# the bus clock: against clk the two unrelated clocks would be compared at
+# their closest edges over a common multiple of the periods.
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$bus_clock  -max 4.4 [get_ports {scan_in[0]}]
+set_input_delay  {*}$bus_clock  -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay  {*}$core_clock -max 4.4 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 4.4 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
-
-if {$test_pins_free} {
-  set_input_delay {*}$core_clock -max 4.4 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
-}
 
 # ---------------------------------------------------------------
 # Resets

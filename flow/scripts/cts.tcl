@@ -7,15 +7,6 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 3_2_detail_place
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # ---------------------------------------------------------------
 # Root gates in the centre band
 # ---------------------------------------------------------------
@@ -81,13 +72,14 @@ puts [format "Root gates: %d gates and %d enable flops at %.1f %.1f um" \
 # ---------------------------------------------------------------
 
 # Each bank's macro gate drives A_CLK and A_BIST_CLK alone. It stands just
-# outside the keep-out, opposite the macro's clock pin, so that its output
-# reaches the macro without a tree: the macro is then clocked one gate
-# after the root, ahead of the bank's registers by their whole subtree.
-# The pins are taken off the net while the trees are built, so that the
-# builder does not balance the macros against the registers.
+# outside the keep-out, opposite the macro's clock pin. The macro pins and
+# the gate's own clock input are taken off their nets while the trees are
+# built, so that the builder balances neither against the registers. The
+# gate is then tapped from the tree where the clock arrives early enough
+# for the macro to lead its interface registers.
 set halo [dbu $::env(MACRO_HALO)]
 set macro_clocks {}
+set root_net ""
 foreach macro [sram_instances] {
   set net  [[$macro findITerm A_CLK] getNet]
   set gate [driver_of $net]
@@ -114,7 +106,15 @@ foreach macro [sram_instances] {
     }
     [$macro findITerm $pin_name] disconnect
   }
-  lappend macro_clocks $macro $net
+
+  set gate_clock [$gate findITerm CLK]
+  if {$root_net eq ""} {
+    set root_net [$gate_clock getNet]
+  } elseif {[$gate_clock getNet] ne $root_net} {
+    error "macro gate [$gate getName] is not on the root clock"
+  }
+  $gate_clock disconnect
+  lappend macro_clocks $macro $gate $net
 }
 
 detailed_placement
@@ -135,38 +135,110 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# ---------------------------------------------------------------
-# Macro clocks back on their gates
-# ---------------------------------------------------------------
-
-foreach {macro net} $macro_clocks {
+foreach {macro gate net} $macro_clocks {
   [$macro findITerm A_CLK] connect $net
   [$macro findITerm A_BIST_CLK] connect $net
 }
 
-# ---------------------------------------------------------------
-# Propagated clocks
-# ---------------------------------------------------------------
-
 set ::clock_tree_built 1
-set constraints_file $::env(SDC_FILE)
-read_sdc $constraints_file
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------
+# Macro clock taps
+# ---------------------------------------------------------------
+
+# Candidate taps are the outputs of the ungated root tree's buffers that
+# have a load to spare under the fanout limit of 8
+set taps {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set pending [lassign $pending tree_net]
+  foreach iterm [$tree_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend pending $output
+    if {[llength [$output getITerms]] > 8} {
+      continue
+    }
+    set arrival [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+    lappend taps [list $output $arrival {*}[$inst getLocation]]
+  }
+}
+puts "Macro clock taps: [llength $taps] candidate buffers on the root tree"
+
+# The gate's clock must arrive the lead plus the gate's own delay ahead of
+# the mean arrival at the interface registers, measured at the slow corner
+set lead $::env(MACRO_CLOCK_LEAD)
+set gate_delay $::env(MACRO_GATE_DELAY)
+foreach {macro gate net} $macro_clocks {
+  set total 0.0
+  set registers [interface_registers $macro]
+  foreach register $registers {
+    set total [expr {$total + [get_property [get_pins "[$register getName]/CLK"] arrival_max_rise]}]
+  }
+  set target [expr {$total / max([llength $registers], 1) - $lead - $gate_delay}]
+
+  # Nearest tap that arrives no later than the target and within 0.5 ns of
+  # it, counting 0.1 ns for every 100 um of wire to reach the gate
+  set gate_x [lindex [$gate getLocation] 0]
+  set gate_y [lindex [$gate getLocation] 1]
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap tap_net arrival x y
+    set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    set estimate [expr {$arrival + 0.001 * $distance}]
+    if {$estimate > $target || $estimate < $target - 0.5} {
+      continue
+    }
+    set cost [expr {$target - $estimate + 0.002 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap_net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    puts "Macro clock [$macro getName]: no tap within 0.5 ns of [format %.3f $target] ns, left on the root"
+    set best $root_net
+  }
+  [$gate findITerm CLK] connect $best
+  puts [format "Macro clock %s: target %.3f ns, tap %s" [$macro getName] $target [$best getName]]
+}
+
+# ---------------------------------------------------------------
+# ---------------------------------------------------------------
+# Timing after the tree
+# ---------------------------------------------------------------
+
+estimate_parasitics -placement
 report_stage_slack "After the tree"
 
 # ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
 
-# While the logic is still far from the period, setup repair works on the
-# worst path only and in bounded passes: over every failing endpoint it
-# would run for hours
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
 report_stage_slack "After setup repair"
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_stage_slack "After hold repair"
+
+# Shift paths from each flop to the next in its chain are checked only in
+# the shift mode, so hold is repaired there too. The functional
+# constraints are read again afterwards.
+read_sdc $::env(SHIFT_SDC_FILE)
+report_stage_slack "Shift mode"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_stage_slack "After shift hold repair"
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {rst_n rst_bus_n}]
 
 detailed_placement
 check_placement -verbose

@@ -115,6 +115,35 @@ foreach inst $banks {
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # ---------------------------------------------------------------
+# Gutter blockages
+# ---------------------------------------------------------------
+
+# The gutters beside each row of banks carry every north to south route
+# between the bands, because the banks block Metal1 to Metal4. Global
+# placement is kept out of them by soft blockages, which legalization and
+# repair may still use.
+set halo [dbu $::env(MACRO_HALO)]
+set gutter_blockages 0
+foreach left $banks {
+  foreach right $banks {
+    set left_box  [$left getBBox]
+    set right_box [$right getBBox]
+    if {[$left_box yMin] != [$right_box yMin] || [$right_box xMin] <= [$left_box xMax]} {
+      continue
+    }
+    if {[$right_box xMin] - [$left_box xMax] > [dbu [expr {2 * $gutter}]]} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block \
+      [expr {[$left_box xMax] + $halo}] [expr {[$left_box yMin] - $halo}] \
+      [expr {[$right_box xMin] - $halo}] [expr {[$left_box yMax] + $halo}]]
+    $blockage setSoft
+    incr gutter_blockages
+  }
+}
+puts "Gutter blockages: $gutter_blockages"
+
+# ---------------------------------------------------------------
 # Ports
 # ---------------------------------------------------------------
 

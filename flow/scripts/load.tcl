@@ -56,6 +56,38 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# ---------------------------------------------------------------
+# Netlist queries
+# ---------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Registers that drive a macro's inputs straight or through buffers
+proc interface_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+        || ![regexp {^A_(DIN|BM|ADDR|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set source [driver_of [$iterm getNet]]
+    while {$source ne "" && [regexp {^sg13g2_(buf|dlygate)} [[$source getMaster] getName]]} {
+      set source [driver_of [[$source findITerm A] getNet]]
+    }
+    if {$source ne "" && [[$source getMaster] isSequential] && $source ni $registers} {
+      lappend registers $source
+    }
+  }
+  return $registers
+}
+
 proc report_stage_slack {label} {
   puts [format "%s: setup slow WNS %.3f ns TNS %.3f ns, hold slow %.3f ns, hold fast %.3f ns (TNS %.3f ns)" $label \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

@@ -9,36 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The lead of each macro clock over the mean clock arrival at the registers
-# that drive its inputs straight or through buffers, late (slow corner)
-# and early (fast corner), with the worst hold slack at those inputs
-proc interface_registers {macro} {
-  set registers {}
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
-        || ![regexp {^A_(DIN|BM|ADDR|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set source [driver_of [$iterm getNet]]
-    while {$source ne "" && [regexp {^sg13g2_(buf|dlygate)} [[$source getMaster] getName]]} {
-      set source [driver_of [[$source findITerm A] getNet]]
-    }
-    if {$source ne "" && [[$source getMaster] isSequential] && $source ni $registers} {
-      lappend registers $source
-    }
-  }
-  return $registers
-}
-
+# The lead of each macro clock over the mean clock arrival at its interface
+# registers, late (slow corner) and early (fast corner), with the worst hold
+# slack at the macro's inputs
 proc report_macro_leads {} {
   foreach inst [sram_instances] {
     set name [$inst getName]
