@@ -73,9 +73,12 @@ place: $(FLOW_RESULTS)/3_2_detail_place.odb
 # Clock tree
 # ---------------------------------------------------------------
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/report_cts.tcl \
-                      $(STAGE_COMMON)
-	$(call stage,4_cts,cts)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl $(STAGE_COMMON)
+	$(call stage,4_1_cts,cts)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.tcl flow/scripts/report_cts.tcl \
+                           $(SHIFT_SDC_FILE)
+	SDC_FILE=$(SHIFT_SDC_FILE) $(OPENROAD) -log $(FLOW_LOGS)/4_2_shift_hold.log flow/scripts/shift_hold.tcl
 	$(call stage,4_cts_report,report_cts)
 
 cts: $(FLOW_RESULTS)/4_cts.odb

@@ -49,7 +49,14 @@ output_ns = [0.0, 4.4]
 # Power workload
 # ---------------------------------------------------------------
 
+# The chip ring feeds each rail at six points on the TopMetal2 ring edges,
+# three on the north and three on the south, at a sixth, a half and five
+# sixths of the die width (the supply taps of the grid stage)
 [power]
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+sources.VDD = [["TopMetal2",  577.475, 2319.02], ["TopMetal2", 1732.08, 2319.02], ["TopMetal2", 2886.685, 2319.02],
+               ["TopMetal2",  577.475,    9.46], ["TopMetal2", 1732.08,    9.46], ["TopMetal2", 2886.685,    9.46]]
+sources.VSS = [["TopMetal2",  577.475, 2309.02], ["TopMetal2", 1732.08, 2309.02], ["TopMetal2", 2886.685, 2309.02],
+               ["TopMetal2",  577.475,   19.46], ["TopMetal2", 1732.08,   19.46], ["TopMetal2", 2886.685,   19.46]]

@@ -230,20 +230,10 @@ report_stage_slack "After setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_stage_slack "After hold repair"
 
-# Shift paths from each flop to the next in its chain are checked only in
-# the shift mode, so hold is repaired there too. The functional
-# constraints are read again afterwards.
-read_sdc $::env(SHIFT_SDC_FILE)
-report_stage_slack "Shift mode"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_stage_slack "After shift hold repair"
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {rst_n rst_bus_n}]
-
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_slack "Placed tree"
 
-save_stage 4_cts
+save_stage 4_1_cts
