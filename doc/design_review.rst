@@ -185,9 +185,10 @@ tree run must cover stays "planned" until such a run has a result.
      - A bank clock stops while its last rounds are staged.
      - The gate is held until the rounds drain, and staging is empty
        before the clock stops.
-     - +test=lcas with backpressure
-     - removal: bench run passes at commit 14ab232. Unprovisioning a
-       timeslot with staged words has no directed run yet (open)
+     - +test=lcas with backpressure, +test=quarter
+     - removal: bench run passes at commit 14ab232. Unprovisioning with
+       rounds staged: +test=quarter passes, with two and then three rounds
+       of the old X leaving before X drops
    * - S5
      - S
      - The change boundary read as MFI1 = 0 is 8 frames late.
