@@ -7,9 +7,10 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/vcat_ddc.toml
 JOBS    ?= 8
 
-.PHONY: all test ci check-lock bench mutants early help
+.PHONY: all test ci check-lock bench mutants signoff help
 
-all: place
+# The hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
+all: handoff
 
 # ---------------------------------------------------------------
 # Function and CI
@@ -29,5 +30,19 @@ mutants:
 test ci:
 	bash scripts/ci_checks.sh
 
+# ---------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------
+
+# Every result from the RTL to the GDS, the sign-off command on it, and
+# the project's own netlist, scan, reset, BIST and power scripts, which
+# run whatever the command's verdict. Either failing fails the target.
+signoff: handoff
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
+	  $(MAKE) --no-print-directory netlist-checks power-checks || status=1; \
+	  exit $$status
+
 include flow/flow.mk
+include scripts/netlist/netlist.mk
+include scripts/power/power.mk
 -include model/model.mk

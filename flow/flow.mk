@@ -25,7 +25,7 @@ define stage
 	$(OPENROAD) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(2).tcl
 endef
 
-.PHONY: synth floorplan place cts route final eco picture flow-ci
+.PHONY: synth floorplan place cts route final handoff eco picture flow-ci
 
 # ---------------------------------------------------------------
 # Synthesis through the flow scripts
@@ -115,6 +115,38 @@ $(FLOW_FINAL)/vcat_ddc.gds: $(FLOW_FINAL)/vcat_ddc.odb
 	  -rd out_file=$@ -rd tech_file=$(FLOW_OBJECTS)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || (tail $(FLOW_LOGS)/6_gds.log; exit 1)
 	tail -3 $(FLOW_LOGS)/6_gds.log
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+HANDOFF_DIR = build/handoff
+export HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
+HANDOFF_VIEWS = $(HANDOFF_DIR)/vcat_ddc.gds $(HANDOFF_DIR)/vcat_ddc.v $(HANDOFF_DIR)/vcat_ddc.lef \
+                $(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc_fast.lib \
+                $(HANDOFF_DIR)/vcat_ddc_func.sdc $(HANDOFF_DIR)/vcat_ddc_shift.sdc
+
+$(HANDOFF_DIR)/vcat_ddc.gds: $(FLOW_FINAL)/vcat_ddc.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/vcat_ddc.v: $(FLOW_FINAL)/vcat_ddc.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_FINAL)/vcat_ddc.v $@
+
+$(HANDOFF_DIR)/vcat_ddc_%.sdc: flow/constraints/vcat_ddc_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_CORNER=slow $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_slow.log flow/scripts/handoff_view.tcl
+
+$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_CORNER=fast $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_fast.log flow/scripts/handoff_view.tcl
+
+handoff: $(HANDOFF_VIEWS)
 
 route: $(FLOW_RESULTS)/5_2_route.odb
 

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# handoff_view.tcl : abstract, timing model and parasitics of one corner
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, a timing model takes the slow
+# corner's clock-to-output into the fast view too
+set corner $::env(HANDOFF_CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db [file join $::env(FLOW_FINAL) vcat_ddc.odb]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ---------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $handoff_dir vcat_ddc_$corner.spef]
+
+# ---------------------------------------------------------------
+# Timing model
+# ---------------------------------------------------------------
+
+# The input drivers of the block's own constraints are taken out, since
+# the integrating level drives the ports with its own cells
+set_drive 0 [all_inputs]
+write_timing_model -library_name vcat_ddc_$corner [file join $handoff_dir vcat_ddc_$corner.lib]
+
+# ---------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $handoff_dir vcat_ddc.lef]
+}

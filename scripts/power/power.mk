@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# power.mk : power, clock-gating and utilization checks
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------
+
+NETLIST       ?= build/flow/final/vcat_ddc.v
+SPEF          ?= build/flow/results/ihp-sg13g2/vcat_ddc/base/6_final.spef
+ODB           ?= build/flow/final/vcat_ddc.odb
+FLOORPLAN_ODB ?= build/flow/results/ihp-sg13g2/vcat_ddc/base/2_2_floorplan.odb
+
+POWER_DIR     ?= build/power
+POWER_THREADS ?= 3
+POWER_SDC     ?= flow/constraints/vcat_ddc_func.sdc
+POWER_SPEC    ?= doc/specification.rst
+POWER_BENCH   ?= tb/vcat_ddc_tb_pkg.sv tb/vcat_ddc_tb.sv
+
+# The testbench runs at the first clock's period in design.json, as in sign-off
+POWER_PERIOD_NS ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+# Typical corner, which sign-off uses for power
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+POWER_SRAM     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+POWER_MACRO    = RM_IHPSG13_1P_1024x64_c2_bm_bist
+POWER_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+export POWER_LEF     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                       $(POWER_SRAM)/lef/$(POWER_MACRO).lef
+export POWER_LIBERTY = $(POWER_CELL_LIB) $(POWER_SRAM)/lib/$(POWER_MACRO)_typ_1p20V_25C.lib
+
+POWER_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+POWER_SUBMAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(POWER_THREADS)
+
+POWER_SIM_DIR  = $(POWER_DIR)/sim
+POWER_SIM      = $(POWER_SIM_DIR)/obj/power_sim
+POWER_RUNS     = workload idle quarter
+POWER_SAIFS    = $(foreach run,$(POWER_RUNS),$(POWER_SIM_DIR)/$(run).saif)
+POWER_RESULTS  = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/results/$(run).txt)
+
+# Keeps a check's output in a report named after the target, and passes on
+# its status (the recipe shell may be one without pipefail)
+POWER_KEEP = > $(POWER_DIR)/$@.txt 2>&1; status=$$?; cat $(POWER_DIR)/$@.txt; exit $$status
+
+.PHONY: power-ratios gated-flops clocked-flops utilization power-checks
+.SECONDARY: $(POWER_SAIFS) $(POWER_RESULTS)
+
+# ---------------------------------------------------------------
+# Netlist simulation
+# ---------------------------------------------------------------
+
+# Yosys models the cells from Liberty, which leaves out the clock gate,
+# whose model stands in clock_gate_cell.sv
+$(POWER_SIM_DIR)/cells.v: $(POWER_CELL_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(POWER_CELL_LIB); write_verilog -noattr $@"
+
+$(POWER_SIM): $(POWER_SIM_DIR)/cells.v $(wildcard $(NETLIST)) $(POWER_BENCH) \
+              scripts/power/clock_gate_cell.sv scripts/power/power_window.sv \
+              scripts/power/power_main.cpp scripts/power/trace.vlt
+	@test -r "$(NETLIST)" || { echo "ERROR NETLIST $(NETLIST) cannot be read"; exit 2; }
+	verilator --cc --exe --build -j $(POWER_THREADS) --timing --timescale 1ns/1ps \
+	  --trace-saif --trace-underscore --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module vcat_ddc_tb --Mdir $(POWER_SIM_DIR)/obj --prefix Vpower -o power_sim scripts/power/trace.vlt \
+	  -v $(POWER_SIM_DIR)/cells.v -v scripts/power/clock_gate_cell.sv \
+	  -v $(POWER_SRAM)/verilog/$(POWER_MACRO).v -v $(POWER_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(NETLIST) $(POWER_BENCH) scripts/power/power_window.sv scripts/power/power_main.cpp \
+	  > $(POWER_SIM_DIR)/build.log 2>&1 || { tail -20 $(POWER_SIM_DIR)/build.log; exit 1; }
+
+# Each run writes SAIF over the window that the testbench prints
+$(POWER_SIM_DIR)/%.saif: $(POWER_SIM) design.json
+	rm -f $@
+	$(POWER_SIM) +verilator+seed+1 +test=$* +period_ns=$(POWER_PERIOD_NS) +power_saif=$@ \
+	  > $(POWER_SIM_DIR)/$*.log 2>&1 || { tail -5 $(POWER_SIM_DIR)/$*.log; exit 1; }
+	@grep -E '^(FIGURE power|POWER window|BENCH)' $(POWER_SIM_DIR)/$*.log
+	@grep -qx 'BENCH PASS' $(POWER_SIM_DIR)/$*.log || { rm -f $@; echo "ERROR $* run failed"; exit 1; }
+
+# ---------------------------------------------------------------
+# Power of each workload
+# ---------------------------------------------------------------
+
+$(POWER_DIR)/results/%.txt: $(POWER_SIM_DIR)/%.saif $(wildcard $(NETLIST) $(SPEF)) $(POWER_SDC) \
+                            scripts/power/workload_power.tcl scripts/power/design.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	POWER_WORKLOAD=$* POWER_SAIF=$< POWER_LOG=$(POWER_SIM_DIR)/$*.log POWER_RESULT=$@ \
+	  POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_SDC=$(POWER_SDC) \
+	  $(POWER_OPENROAD) scripts/power/workload_power.tcl > $(@D)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|$*:)' $(@D)/$*.log; exit $$status
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+
+power-ratios:
+	$(POWER_SUBMAKE) $(POWER_RESULTS)
+	POWER_FULL_RESULT=$(POWER_DIR)/results/workload.txt POWER_IDLE_RESULT=$(POWER_DIR)/results/idle.txt \
+	  POWER_QUARTER_RESULT=$(POWER_DIR)/results/quarter.txt \
+	  $(POWER_OPENROAD) scripts/power/power_ratios.tcl $(POWER_KEEP)
+
+gated-flops:
+	@mkdir -p $(POWER_DIR)
+	POWER_NETLIST=$(NETLIST) $(POWER_OPENROAD) scripts/power/gated_flops.tcl $(POWER_KEEP)
+
+clocked-flops:
+	$(POWER_SUBMAKE) $(POWER_SAIFS)
+	POWER_NETLIST=$(NETLIST) POWER_SPEC=$(POWER_SPEC) \
+	  POWER_FULL_SAIF=$(POWER_SIM_DIR)/workload.saif POWER_FULL_LOG=$(POWER_SIM_DIR)/workload.log \
+	  POWER_IDLE_SAIF=$(POWER_SIM_DIR)/idle.saif POWER_IDLE_LOG=$(POWER_SIM_DIR)/idle.log \
+	  POWER_QUARTER_SAIF=$(POWER_SIM_DIR)/quarter.saif POWER_QUARTER_LOG=$(POWER_SIM_DIR)/quarter.log \
+	  $(POWER_OPENROAD) scripts/power/clocked_flops.tcl $(POWER_KEEP)
+
+utilization:
+	@mkdir -p $(POWER_DIR)
+	POWER_FLOORPLAN_ODB=$(FLOORPLAN_ODB) POWER_ODB=$(ODB) \
+	  $(POWER_OPENROAD) scripts/power/utilization.tcl $(POWER_KEEP)
+
+# Every check runs, whatever the others gave
+power-checks:
+	@passed=0; failed=0; \
+	for check in gated-flops utilization power-ratios clocked-flops; do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$check: FAIL"; \
+	  fi; \
+	done; \
+	echo "power-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
