@@ -39,10 +39,11 @@ test ci:
 # run whatever the command's verdict. Either failing fails the target.
 signoff: handoff
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
-	  $(MAKE) --no-print-directory netlist-checks power-checks || status=1; \
+	  $(MAKE) --no-print-directory netlist-checks power-checks unprovisioned-selects || status=1; \
 	  exit $$status
 
 include flow/flow.mk
 include scripts/netlist/netlist.mk
 include scripts/power/power.mk
+include scripts/selects/selects.mk
 -include model/model.mk

@@ -43,8 +43,10 @@ mkdir -p build/signoff
 # ---------------------------------------------------------------
 
 step "reference model" python3 -m pytest -q model
-step "sign-off: lock, design, bench, mutants" \
-  signoff_step build/signoff/ci run signoff/vcat_ddc.toml --only lock,design,bench,mutants -j "$JOBS"
+step "sign-off: lock, design, bench, coverage, mutants" \
+  signoff_step build/signoff/ci run signoff/vcat_ddc.toml --only lock,design,bench,coverage,mutants -j "$JOBS"
+
+step "chip selects of unprovisioned banks" make --no-print-directory unprovisioned-selects
 
 # ---------------------------------------------------------------
 # Flow to global placement
