@@ -83,7 +83,8 @@ quarter load
 Static IR drop per rail                         at most 2% at 1.25 times
                                                 full-load power
 Core outline                                    1.5:1 at 53% utilization
-Size                                            about 32,000 instances,
+Size                                            48,785 logic cells at the RTL
+                                                freeze (planned 32,000),
                                                 ceiling 64,000 cells
 =============================================== ==============================
 
@@ -94,9 +95,9 @@ twice the planned size because synthesis settings alone move the count
 by half.
 
 The flow's synthesis step at commit cdbbac0 counts 49,195 logic cells at
-STAGE_DEPTH 2 and 45,015 at STAGE_DEPTH 1, buffers and ties excluded.
-STAGE_DEPTH stays at 2 until the sizing is decided at RTL freeze, and the
-planned size of about 32,000 instances is under review until then.
+STAGE_DEPTH 2 and 45,015 at STAGE_DEPTH 1, buffers and ties excluded, and
+48,785 at the RTL freeze (section 10.4). STAGE_DEPTH stays at 2, and the
+planned size is corrected to the measured count at the freeze.
 
 2 Payload and Bank Addressing
 =============================
@@ -973,6 +974,42 @@ Metal1 to Metal5. The grid uses the Metal1 rails, Metal5, TopMetal1
 macros to meet their Metal4 VDD, VDDARRAY and VSS pins. A TopMetal2 ring
 edge along the north and along the south side takes the chip ring's six
 taps per rail, three on each edge, which are the only feed points.
+
+The banks' LEF blocks Metal1 to Metal3 over the whole macro, and Metal4
+only in strips 2.29 um wide at a 5.62 um pitch. The gaps between the
+strips carry some Metal4 routes across the banks, which the global router
+counts as capacity.
+
+10.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 4252923, the last commit that changed rtl/.
+Later changes need a reason from a report, a review or a failing test.
+The outline below follows from that RTL and is fixed with it.
+
+The measured figures of the freeze are given below. They come from the
+floorplan stage of run 04.
+
+=========================================== ===============================
+Figure                                      Value
+=========================================== ===============================
+Logic cells, buffers and ties excluded      48,785 (807,183 um2)
+Standard-cell area of the scan netlist      946,522 um2
+Macro area                                  3,167,354 um2
+Core (width x height)                       3413.28 x 2275.56 um
+Core area                                   7.767 mm2
+Utilization at floorplan                    52.97%
+Core margin (west and east, south and       25.44 um, 26.46 um
+north)
+Die (width x height)                        3464.16 x 2328.48 um
+Die area                                    8.066 mm2
+=========================================== ===============================
+
+The core width and height are the sizes at 53% and 1.5:1, rounded to
+whole sites (0.48 um) and rows (3.78 um). STAGE_DEPTH stays at 2, since
+STAGE_DEPTH 1 removes only about 4,200 cells and halves the burst rate.
+The planned size of about 32,000 instances is corrected to the measured
+48,785 logic cells, which lie within the ceiling of 64,000.
 
 11 Clocking and Timing Budgets
 ==============================
