@@ -35,7 +35,7 @@ file mkdir $::env(FLOW_REPORTS)
 set congestion_report [file join $::env(FLOW_REPORTS) 5_1_congestion.rpt]
 file delete $congestion_report [file join $::env(FLOW_REPORTS) 5_1_congestion_incremental.rpt]
 pin_access
-global_route -congestion_iterations 60 -allow_congestion -verbose -congestion_report_file $congestion_report
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion_report
 
 proc overflow_places {report} {
   if {![file exists $report]} {
@@ -65,15 +65,13 @@ proc route_changes {} {
   estimate_parasitics -global_routing
 }
 
+# Setup and hold repair with global-route parasitics took over half an
+# hour without converging on this design (run 04), so only the electrical
+# repair runs here. The timing left over is repaired on the routed
+# database, with extracted parasitics, by the ECO stage.
 repair_design
 route_changes
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
-route_changes
-report_stage_slack "After setup repair"
-
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-route_changes
-report_stage_slack "After hold repair"
+report_stage_slack "After electrical repair"
 puts "Overflow after repair: [overflow_places [file join $::env(FLOW_REPORTS) 5_1_congestion_incremental.rpt]] places"
 
 # ---------------------------------------------------------------
