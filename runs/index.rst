@@ -12,14 +12,23 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 01    3f6e80a detail place -20.888   -16250.9   -0.294   --         --    43,668      716,784
 02    (1)     global route -14.199   -44192.8   -0.043   49,771     --    49,608      --
 03    cdbbac0 detail place -6.227    -729.5     -0.292   --         --    49,195      810,126
+04    (2)     global route -1.091    -43.5      -1.327   2          --    48,785      807,183
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
 and the pipelining of run 03, so it has no commit of its own. Its hold
 figure is after hold repair at the clock tree stage.
 
+(2) RTL and placement of commit 4252923, the clock tree of commit 7548729
+and global routing of commit e553346. Placed timing of that run, before
+the tree, is +0.031 ns (TNS 0). The global route figures are with
+global-route parasitics after setup repair, before the stage stopped.
+
 Records:
 
 * ``01_first_placement.rst``: first synthesis and placement at full size.
 * ``02_first_clock_tree_and_route.rst``: scan stitching, clock tree and a congested global route (picture ``02_cts.png``).
 * ``03_rtl_pipelining.rst``: placed timing after pipelining the RTL.
+* ``04_placement_tree_and_global_route.rst``: setup repair at placement,
+  the lane OR along the channels, macro clock taps, and the routing
+  resources that cleared the gutters (picture ``04_cts.png``).

@@ -10,17 +10,19 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Layout after the clock tree stage of run 02](runs/02_cts.png)
+![Layout after the clock tree stage of run 04](runs/04_cts.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing channels A and B, and the standard cells after the clock tree
-stage of run 02 (`runs/02_first_clock_tree_and_route.rst`).
+stage of run 04 (`runs/04_placement_tree_and_global_route.rst`). The
+gutters between the columns are kept free of cells for the north to south
+routes.
 
-**Status: not signed off.** The RTL, the testbench and the flow through
-global routing exist at full size. Placed timing is 5.1 ns short of the
-period, and global routing of run 02 overflowed in the gutters between
-the macro columns, so no routed database, GDS or whole sign-off run
-exists yet. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 4252923
+(`doc/specification.rst`, section 10.4). Placed timing meets the period,
+and global routing leaves 2 overflows of one track each. No whole
+sign-off run of a routed database has been recorded yet. Every open item
+is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,22 +31,28 @@ Each figure below names the run that made it. Runs are described in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | -5.11 ns on clk, -6.23 ns on a shift-only clk_bus path | run 03, commit cdbbac0 |
-| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | not run (no routed database) | |
-| Global routing overflow | 0 | 49,771 | run 02 |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit 14ab232 |
-| Testbench runs on the RTL | all pass | 8 of 8 pass, 40 s in all | signoff bench check, commit 7dd7ca6 |
-| Mutants caught, draw over all modules | >= 85% | 63% (19 of 30) | signoff mutants check, commit 7dd7ca6 |
-| Mutants caught, control logic | >= 70% | 80% (16 of 20) | signoff mutants check, commit 7dd7ca6 |
-| Idle standard-cell power / full load | <= 15% | not run | |
-| Quarter-load standard-cell power / full load | <= 45% | not run | |
-| Flip-flops behind clock gates | >= 90% | 98.7% (7,918 of 8,024, flow synthesis count) | first flow synthesis, before run 01 |
-| Chip selects of unprovisioned banks, idle and quarter | none | not run | |
+| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.031 ns, TNS 0 | run 04, commit 4252923 |
+| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | not run (no whole sign-off run) | |
+| Global routing overflow | 0 | 2 (one track each, Metal3 and Metal5) | run 04 |
+| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.71 to 2.68 ns | run 04, clock tree stage |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit b160f71 |
+| Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit b160f71 |
+| Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | signoff coverage check, commit b160f71 |
+| Mutants caught, draw over all modules | >= 85% | 83% (25 of 30) | signoff mutants check, bench of commit b160f71 |
+| Mutants caught, control logic | >= 70% | 90% (18 of 20) | signoff mutants check, bench of commit b160f71 |
+| Idle standard-cell power / full load | <= 15% | 3.99% (estimate, placed netlist, estimated parasitics) | own power script, placement of the RTL of commit 9c4ea51 |
+| Quarter-load standard-cell power / full load | <= 45% | 41.94% (estimate, as above) | own power script, as above |
+| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, same placed netlist |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, commit b160f71 |
 | Static IR drop at full-load power | <= 1.6% | not run | |
-| Logic cells (buffers and ties excluded) | planned about 32,000, ceiling 64,000 | 49,195 | run 03 |
-| Utilization at floorplan | 53% | 52.93% | CI floorplan check, commit 14ab232 |
-| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | CI floorplan check, commit 14ab232 |
-| Early sign-off on the placed database (sdc, constrained, exceptions) | pass | pass | CI, commit 14ab232 |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 |
+| Utilization at floorplan | 53% | 52.97% | run 04 floorplan stage |
+| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 04 stitch stage |
+| Scan shift, four-state reset, netlist BIST | pass | pass on the placed netlist (not the final one) | own netlist scripts, placement of the RTL of commit 9c4ea51 |
+
+The power, gated-flop and netlist figures were measured on a netlist
+written from the placed database, not on the final netlist, and stand as
+estimates until `make signoff` runs them on the routed design.
 
 ## Tools
 
@@ -61,7 +69,7 @@ The test command, which CI runs, is:
     make test
 
 It runs the reference model's tests, `signoff run signoff/vcat_ddc.toml
---only lock,design,bench,mutants`, the flow through placement with its
+--only lock,design,bench,coverage,mutants`, the chip-select script, the flow through placement with its
 checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. It ends with a line
@@ -69,9 +77,14 @@ legality, supply connections, and the floorplan and scan targets), and
 `signoff run signoff/vcat_ddc.toml` is a sign-off; the CI steps pass on
 `SIGNOFF PARTIAL` or `OPEN`, with every miss listed in `signoff/pending`.
 
-`make model` runs the two Murphi protocol models (outside CI), and
-`make -f flow/flow.mk cts`, `route` and `final` continue the flow past
-placement.
+`make model` runs the two Murphi protocol models (outside CI). `make`
+builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC in
+`build/handoff/`) from a clean checkout, and `make signoff` then runs
+`signoff run signoff/vcat_ddc.toml` and the project's own scripts: scan
+shift through every chain, the four-state reset check and the memory BIST
+on the netlist (`scripts/netlist/`), power ratios, gated flops, clocked
+flops by unit and utilization (`scripts/power/`), and the chip selects of
+unprovisioned banks (`scripts/selects/`).
 
 ## Layout of the repository
 
@@ -83,5 +96,6 @@ placement.
 | tests/cases/ | directed cases written by the reference model |
 | flow/ | constraints by mode, ORFS configuration and the Tcl stages |
 | signoff/ | sign-off configuration, locked limits and pending list |
+| scripts/ | CI steps, floorplan check and the project's own netlist, power and chip-select scripts |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | table of runs and a record of each run that decided something |
