@@ -88,6 +88,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # ---------------------------------------------------------------
 
 export FLOW_FINAL = $(abspath $(FLOW_DIR))/final
+export FLOW_ECO   = $(abspath $(FLOW_DIR))/eco
 FLOW_OBJECTS      = $(abspath $(FLOW_DIR))/objects/ihp-sg13g2/vcat_ddc/base
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/scripts/global_route.tcl $(STAGE_COMMON)
@@ -103,18 +104,26 @@ $(FLOW_FINAL)/vcat_ddc.odb: $(FLOW_RESULTS)/5_2_route.odb flow/scripts/final.tcl
 # from the DEF's folder, since KLayout drops the vias of a DEF whose LEFs
 # it cannot find. Those paths start from the real folder, so KLayout is
 # given the DEF by its real path too: the build folder may be a link.
-$(FLOW_FINAL)/vcat_ddc.gds: $(FLOW_FINAL)/vcat_ddc.odb
+define stream
 	@mkdir -p $(FLOW_OBJECTS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FLOW_OBJECTS)/klayout.lyt \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FLOW_OBJECTS)/klayout_$(2).lyt \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
-	  --reference-dir $(FLOW_FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  --reference-dir $$(realpath $(1)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz \
-	  -rd design_name=vcat_ddc -rd in_def=$$(realpath $(FLOW_FINAL)/vcat_ddc.def) \
+	  -rd design_name=vcat_ddc -rd in_def=$$(realpath $(1)/vcat_ddc.def) \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_OBJECTS)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || (tail $(FLOW_LOGS)/6_gds.log; exit 1)
-	tail -3 $(FLOW_LOGS)/6_gds.log
+	  -rd out_file=$(1)/vcat_ddc.gds -rd tech_file=$(FLOW_OBJECTS)/klayout_$(2).lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/$(2).log 2>&1 || (tail $(FLOW_LOGS)/$(2).log; exit 1)
+	tail -3 $(FLOW_LOGS)/$(2).log
+endef
+
+$(FLOW_FINAL)/vcat_ddc.gds: $(FLOW_FINAL)/vcat_ddc.odb
+	$(call stream,$(FLOW_FINAL),6_gds)
+
+route: $(FLOW_RESULTS)/5_2_route.odb
+
+final: $(FLOW_FINAL)/vcat_ddc.gds
 
 # ---------------------------------------------------------------
 # Hand-off views
@@ -126,39 +135,45 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/vcat_ddc.gds $(HANDOFF_DIR)/vcat_ddc.v $(HANDOFF_
                 $(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc_fast.lib \
                 $(HANDOFF_DIR)/vcat_ddc_func.sdc $(HANDOFF_DIR)/vcat_ddc_shift.sdc
 
-$(HANDOFF_DIR)/vcat_ddc.gds: $(FLOW_FINAL)/vcat_ddc.gds
+$(HANDOFF_DIR)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/vcat_ddc.v: $(FLOW_FINAL)/vcat_ddc.odb
+$(HANDOFF_DIR)/vcat_ddc.v: $(FLOW_ECO)/vcat_ddc.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_FINAL)/vcat_ddc.v $@
+	cp $(FLOW_ECO)/vcat_ddc.v $@
 
 $(HANDOFF_DIR)/vcat_ddc_%.sdc: flow/constraints/vcat_ddc_%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_ECO)/vcat_ddc.odb flow/scripts/handoff_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=slow $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_slow.log flow/scripts/handoff_view.tcl
 
-$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_ECO)/vcat_ddc.odb flow/scripts/handoff_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=fast $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_fast.log flow/scripts/handoff_view.tcl
 
 handoff: $(HANDOFF_VIEWS)
 
-route: $(FLOW_RESULTS)/5_2_route.odb
-
-final: $(FLOW_FINAL)/vcat_ddc.gds
 
 # ---------------------------------------------------------------
 # ECO on the routed database
 # ---------------------------------------------------------------
 
-# ECO_SPEF_SLOW and ECO_SPEF_FAST name extracted parasitics, when given
-eco: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl
+# Setup and hold left after routing are repaired on the routed database,
+# against the parasitics that the final stage extracted
+export ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
+export ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
+
+$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl
 	$(call stage,7_eco,eco)
+
+$(FLOW_ECO)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.odb
+	$(call stream,$(FLOW_ECO),7_gds)
+
+eco: $(FLOW_ECO)/vcat_ddc.gds
 
 # ---------------------------------------------------------------
 # Layout picture

@@ -114,5 +114,18 @@ check_placement -verbose
 
 save_stage 7_eco
 
-estimate_parasitics -placement
-report_stage_slack "After the ECO"
+# ---------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------
+
+# Database and DEF are written before any parasitics are extracted
+set eco_dir $::env(FLOW_ECO)
+file mkdir $eco_dir
+write_db      [file join $eco_dir vcat_ddc.odb]
+write_def     [file join $eco_dir vcat_ddc.def]
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $eco_dir vcat_ddc.v]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
+report_stage_slack "After the ECO, extracted"
