@@ -12,8 +12,6 @@ load_stage 5_1_grt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc [file join $::env(FLOW_REPORTS) 5_2_route_drc.rpt] \
   -droute_end_iter 64 \
   -verbose 1

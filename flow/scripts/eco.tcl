@@ -10,6 +10,8 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ---------------------------------------------------------------
 # Parasitics
@@ -102,8 +104,6 @@ puts "ECO: $added cells added, $changed resized or moved, [dict size $touched] n
 
 global_route -end_incremental
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] \
   -verbose 1
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
