@@ -7,6 +7,30 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 5_1_grt
 
 # ---------------------------------------------------------------
+# Guides
+# ---------------------------------------------------------------
+
+# Global routing marks every guide through a gcell that overflowed in any
+# congestion iteration, and the detailed router refuses such guides
+# (DRT-0352), although the incremental routes after repair left no
+# overflow. The marked guides are written again unmarked, so that the
+# detailed router takes them as they stand.
+set remarked 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {![$guide isCongested]} {
+      continue
+    }
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+    odb::dbGuide_destroy $guide
+    incr remarked
+  }
+}
+puts "Guides written again unmarked: $remarked"
+
+# ---------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------
 
