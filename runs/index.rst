@@ -13,6 +13,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 02    (1)     global route -14.199   -44192.8   -0.043   49,771     --    49,608      --
 03    cdbbac0 detail place -6.227    -729.5     -0.292   --         --    49,195      810,126
 04    (2)     global route -1.091    -43.5      -1.327   2          --    48,785      807,183
+05    b611ca1 detail route -6.373    -1829      -1.367   0          0     48,785      807,183
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -24,6 +25,11 @@ and global routing of commit e553346. Placed timing of that run, before
 the tree, is +0.031 ns (TNS 0). The global route figures are with
 global-route parasitics after setup repair, before the stage stopped.
 
+Run 05's timing figures are sign-off's timing group on the routed
+database before the ECO (setup and hold at the slow corner). Its overflow
+is after the electrical repair, and its DRC count is the detailed
+router's.
+
 Records:
 
 * ``01_first_placement.rst``: first synthesis and placement at full size.
@@ -32,3 +38,5 @@ Records:
 * ``04_placement_tree_and_global_route.rst``: setup repair at placement,
   the lane OR along the channels, macro clock taps, and the routing
   resources that cleared the gutters (picture ``04_cts.png``).
+* ``05_global_and_detailed_route.rst``: the first routed database, clean
+  in the router, and sign-off timing on it.

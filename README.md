@@ -19,10 +19,13 @@ gutters between the columns are kept free of cells for the north to south
 routes.
 
 **Status: not signed off.** The RTL is frozen at commit 4252923
-(`doc/specification.rst`, section 10.4). Placed timing meets the period,
-and global routing leaves 2 overflows of one track each. No whole
-sign-off run of a routed database has been recorded yet. Every open item
-is listed in `signoff/pending`.
+(`doc/specification.rst`, section 10.4). Placed timing meets the period.
+Run 05 routed the design with no router violations, but sign-off's timing
+group reads -6.37 ns of setup, -1.37 ns of hold and -4.30 ns of reset
+recovery on that database, with slew misses on the scan enable nets
+(`runs/05_global_and_detailed_route.rst`). No whole sign-off run, GDS
+check, power or IR figure of the routed design has been recorded yet.
+Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,8 +35,9 @@ Each figure below names the run that made it. Runs are described in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.031 ns, TNS 0 | run 04, commit 4252923 |
-| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | not run (no whole sign-off run) | |
-| Global routing overflow | 0 | 2 (one track each, Metal3 and Metal5) | run 04 |
+| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -6.373 ns, hold -1.367 ns, recovery -4.298 ns (slow corner, func) | signoff timing group, run 05 before the ECO |
+| Global routing overflow | 0 | 2 after the congestion iterations, 0 after repair | run 05 |
+| Detailed routing | no violation | 0 (router's count) | run 05 |
 | Macro clock lead over its registers, slow corner | about 1.5 ns | 1.71 to 2.68 ns | run 04, clock tree stage |
 | Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit b160f71 |
 | Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit b160f71 |
