@@ -119,6 +119,15 @@ foreach macro [sram_instances] {
 
 detailed_placement
 
+# The gates and their enable flops have moved since placement, so their
+# nets are buffered again. The test pins are freed meanwhile, since the
+# scan and test enables reach the moved gates too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
 # ---------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------

@@ -69,7 +69,9 @@ proc route_changes {} {
 # hour without converging on this design (run 04), so only the electrical
 # repair runs here. The timing left over is repaired on the routed
 # database, with extracted parasitics, by the ECO stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 route_changes
 report_stage_slack "After electrical repair"
 puts "Overflow after repair: [overflow_places [file join $::env(FLOW_REPORTS) 5_1_congestion_incremental.rpt]] places"
