@@ -107,5 +107,20 @@ test pins freed after the root gates move, and setup and hold repair
 after the tree on all three corners before routing, so that the routed
 database starts within reach of the ECO.
 
+4. ECO
+======
+
+An ECO round on the routed database (commit efff96c's eco.tcl, 14
+threads) read the final stage's SPEF for both corners and logged::
+
+    Before the ECO: setup slow WNS -5.196 ns TNS -1570.242 ns, hold slow -1.248 ns, hold fast -0.584 ns
+    ECO: 1076 cells added, 3667 resized or moved, 8658 nets to reroute
+
+Removing the wires of 8,658 nets left the detailed router 68,517
+violations after its first iteration, which took 20 minutes. The round
+was stopped before it finished, so no ECO database or GDS exists. A
+round of this size belongs before detailed routing, which the fixes
+above provide.
+
 Not checked in this run: the whole sign-off run, DRC and LVS of the GDS,
 IR drop and power.
