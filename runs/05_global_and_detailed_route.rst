@@ -110,7 +110,7 @@ database starts within reach of the ECO.
 4. ECO
 ======
 
-An ECO round on the routed database (commit efff96c's eco.tcl, 14
+An ECO round on the routed database (commit 48570a5's eco.tcl, 14
 threads) read the final stage's SPEF for both corners and logged::
 
     Before the ECO: setup slow WNS -5.196 ns TNS -1570.242 ns, hold slow -1.248 ns, hold fast -0.584 ns
