@@ -91,9 +91,13 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 100
 
+# Buffers from a far clock gate to the centre of its loads, in um
+export CLOCK_REPEATER_DISTANCE = 200
+
+# Margins after the tree, for what routed parasitics take back
 export SETUP_REPAIR_PASSES  = 50
-export SETUP_SLACK_MARGIN   = 0.05
-export HOLD_SLACK_MARGIN    = 0.05
+export SETUP_SLACK_MARGIN   = 0.3
+export HOLD_SLACK_MARGIN    = 0.1
 
 # Each macro clock leads its interface registers at the slow corner, and
 # is tapped from the root tree that far ahead, plus its gate's delay

@@ -82,3 +82,22 @@ set_max_delay 40.0 -ignore_clock_latency -from $functional_inputs
 set_false_path -hold                     -from $functional_inputs
 set_max_delay 40.0 -ignore_clock_latency -to   $functional_outputs
 set_false_path -hold                     -to   $functional_outputs
+
+# ---------------------------------------------------------------
+# Functional crossings
+# ---------------------------------------------------------------
+
+# In shift every flop takes its scan input, so the functional paths between
+# clk_bus and clk (FIFO storage and pointers, synchronizers) carry no data.
+# The two test clocks come from one tester pin but through trees that are
+# not balanced with each other, and hold repair on those paths would only
+# slow the functional reads. The one shift path between the clocks, the
+# lockup latch of chain 0 into the first clk flop, stays timed.
+set bus_launch {}
+foreach register [all_registers -clock clk_bus -cells] {
+  if {![string match scan_lockup_* [get_full_name $register]]} {
+    lappend bus_launch $register
+  }
+}
+set_false_path -hold -from $bus_launch          -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]     -to [get_clocks clk_bus]

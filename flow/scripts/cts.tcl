@@ -7,6 +7,33 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 3_2_detail_place
 set block [ord::get_db_block]
 
+# Cells placed here by hand are snapped to a row and held while the cells
+# that they displace are legalized round them
+proc hold_at {inst x y} {
+  set row  [lindex [[ord::get_db_block] getRows] 0]
+  set site [$row getSite]
+  set x0   [lindex [$row getOrigin] 0]
+  set y0   [lindex [$row getOrigin] 1]
+  set x [expr {$x0 + round(double($x - $x0) / [$site getWidth]) * [$site getWidth]}]
+  set y [expr {$y0 + round(double($y - $y0) / [$site getHeight]) * [$site getHeight]}]
+  foreach candidate [[ord::get_db_block] getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      $inst setOrient [$candidate getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend ::held_cells $inst
+}
+
+proc release_held {} {
+  foreach inst $::held_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+set ::held_cells {}
+
 # ---------------------------------------------------------------
 # Root gates in the centre band
 # ---------------------------------------------------------------
@@ -47,8 +74,7 @@ set slot 0
 foreach gate $root_gates {
   set x [expr {$origin_x + ($slot % $columns) * $slot_width}]
   set y [expr {$origin_y + ($slot / $columns) * $slot_height}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  hold_at $gate $x $y
 
   set source [driver_of [[$gate findITerm GATE] getNet]]
   while {$source ne "" && [regexp {^sg13g2_buf} [[$source getMaster] getName]]} {
@@ -58,8 +84,7 @@ foreach gate $root_gates {
     error "no enable flop found for [$gate getName]"
   }
   if {$source ni $placed_flops} {
-    $source setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-    $source setPlacementStatus PLACED
+    hold_at $source [expr {$x + [[$gate getMaster] getWidth]}] $y
     lappend placed_flops $source
   }
   incr slot
@@ -97,8 +122,7 @@ foreach macro [sram_instances] {
   } else {
     set gate_y [expr {[$box yMax] + $halo + $gate_height}]
   }
-  $gate setLocation $pin_x $gate_y
-  $gate setPlacementStatus PLACED
+  hold_at $gate $pin_x $gate_y
 
   foreach pin_name {A_CLK A_BIST_CLK} {
     if {[[$macro findITerm $pin_name] getNet] ne $net} {
@@ -118,6 +142,7 @@ foreach macro [sram_instances] {
 }
 
 detailed_placement
+
 
 # The gates and their enable flops have moved since placement, so their
 # nets are buffered again. The test pins are freed meanwhile, since the
@@ -222,6 +247,78 @@ foreach {macro gate net} $macro_clocks {
 }
 
 # ---------------------------------------------------------------
+# Clock gate drivers
+# ---------------------------------------------------------------
+
+# A clock gate has the weakest drive in the library, and the tree builder
+# hangs the first level of a gated tree straight on it, however far away
+# that level lies. Each gate with a load beyond half a step gets a buffer
+# beside it and a chain on to the centre of its loads, one buffer every
+# CLOCK_REPEATER_DISTANCE. Buffers put in before the tree would each get a
+# tree of their own, so the chains follow it.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set repeater_step   [dbu $::env(CLOCK_REPEATER_DISTANCE)]
+set repeaters 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match "*u_macro_gate*" [$gate getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$gate findITerm GCLK]]
+  lassign [$gate getLocation] gate_x gate_y
+  set sum_x 0
+  set sum_y 0
+  set reach 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+    set reach [expr {max($reach, abs($load_x - $gate_x) + abs($load_y - $gate_y))}]
+  }
+  set count [llength $loads]
+  if {$count == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set distance [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
+  if {$reach < $repeater_step / 2} {
+    continue
+  }
+
+  # Along x first, then y, as the router will take it
+  set stages [expr {int(ceil(double($distance) / $repeater_step))}]
+  set input_net $net
+  set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set along [expr {$stages ? double($stage) / $stages * $distance : 0}]
+    set step_x [expr {min($along, abs($centre_x - $gate_x))}]
+    set x [expr {$gate_x + ($centre_x >= $gate_x ? 1 : -1) * $step_x}]
+    set y [expr {$gate_y + ($centre_y >= $gate_y ? 1 : -1) * ($along - $step_x)}]
+    if {$stage == 0} {
+      set x [expr {$gate_x + [[$gate getMaster] getWidth]}]
+    }
+    set repeater [odb::dbInst_create $block $repeater_master "clkrep_${name}_$stage"]
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block "clkrep_${name}_$stage"]
+    $output_net setSigType CLOCK
+    [$repeater findITerm X] connect $output_net
+    set input_net $output_net
+    incr repeaters
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $input_net
+  }
+}
+global_connect
+puts "Clock gate drivers: $repeaters buffers"
+
 # ---------------------------------------------------------------
 # Timing after the tree
 # ---------------------------------------------------------------
@@ -233,16 +330,21 @@ report_stage_slack "After the tree"
 # Timing repair
 # ---------------------------------------------------------------
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
-report_stage_slack "After setup repair"
+# Legalizing the repair buffers costs slack again (0.55 ns in run 06), so
+# a second round follows the first legalization
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+  report_stage_slack "Round $round, after setup repair"
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_stage_slack "After hold repair"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_stage_slack "Round $round, after hold repair"
 
-detailed_placement
+  detailed_placement
+  estimate_parasitics -placement
+  report_stage_slack "Round $round, legalized"
+}
+
+release_held
 check_placement -verbose
-
-estimate_parasitics -placement
-report_stage_slack "Placed tree"
 
 save_stage 4_1_cts

@@ -35,14 +35,23 @@ puts "Guides written again unmarked: $remarked"
 # ---------------------------------------------------------------
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-  -output_drc [file join $::env(FLOW_REPORTS) 5_2_route_drc.rpt] \
-  -droute_end_iter 64 \
-  -verbose 1
+set route_options [list -output_drc [file join $::env(FLOW_REPORTS) 5_2_route_drc.rpt] -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
 
 # ---------------------------------------------------------------
-# Checks
+# Antennas
 # ---------------------------------------------------------------
+
+# The routes differ from the global ones that the first repair judged, so
+# nets still over the ratio get diodes and are routed again, twice at most
+for {set round 1} {$round <= 2} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+    break
+  }
+  puts "Antenna round $round"
+  global_connect
+  detailed_route {*}$route_options
+}
 
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 5_2_antenna.rpt]
 
