@@ -99,5 +99,5 @@ foreach register [all_registers -clock clk_bus -cells] {
     lappend bus_launch $register
   }
 }
-set_false_path -hold -from $bus_launch          -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]     -to [get_clocks clk_bus]
+set_false_path -hold -from $bus_launch                         -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk -cells]   -to [get_clocks clk_bus]
