@@ -139,3 +139,14 @@ from   = ["rst_n"]
 to     = ["u_regs.*"]
 modes  = ["func"]
 reason = "rst_n is also the AHB HRESETn, which the fabric releases in step with clk, so the AHB slave and register file take it directly, with the recovery bounded from the port in the SDC (section 7.2 of the Specification)"
+
+# ---------------------------------------------------------------
+# Inserted scan
+# ---------------------------------------------------------------
+
+# Scan flops and chains from the flow, compared with scan_en low
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "every flop becomes a scan flop after synthesis and the eight chains are stitched by location after global placement, with a lockup latch in chain 0, so the synthesised netlist leaves scan_in unread and ties scan_out to 0 (section 9.1 of the Specification)"
