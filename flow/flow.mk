@@ -129,29 +129,33 @@ final: $(FLOW_FINAL)/vcat_ddc.gds
 # Hand-off views
 # ---------------------------------------------------------------
 
+# The signed-off stage: the final database, until an ECO round routes
+# clean and takes its place
+export FLOW_SIGNED = $(FLOW_FINAL)
+
 HANDOFF_DIR = build/handoff
 export HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vcat_ddc.gds $(HANDOFF_DIR)/vcat_ddc.v $(HANDOFF_DIR)/vcat_ddc.lef \
                 $(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc_fast.lib \
                 $(HANDOFF_DIR)/vcat_ddc_func.sdc $(HANDOFF_DIR)/vcat_ddc_shift.sdc
 
-$(HANDOFF_DIR)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.gds
+$(HANDOFF_DIR)/vcat_ddc.gds: $(FLOW_SIGNED)/vcat_ddc.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/vcat_ddc.v: $(FLOW_ECO)/vcat_ddc.odb
+$(HANDOFF_DIR)/vcat_ddc.v: $(FLOW_SIGNED)/vcat_ddc.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_ECO)/vcat_ddc.v $@
+	cp $(FLOW_SIGNED)/vcat_ddc.v $@
 
 $(HANDOFF_DIR)/vcat_ddc_%.sdc: flow/constraints/vcat_ddc_%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_ECO)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/handoff_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=slow $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_slow.log flow/scripts/handoff_view.tcl
 
-$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_ECO)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/handoff_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=fast $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_fast.log flow/scripts/handoff_view.tcl
 
@@ -163,7 +167,8 @@ handoff: $(HANDOFF_VIEWS)
 # ---------------------------------------------------------------
 
 # Setup and hold left after routing are repaired on the routed database,
-# against the parasitics that the final stage extracted
+# against the parasitics that the final stage extracted. The round writes
+# its own views, and sign-off reads them only once FLOW_SIGNED names them.
 export ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
 export ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
 

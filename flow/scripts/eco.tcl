@@ -128,4 +128,6 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $eco_dir vc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
+read_spef -corner slow [file join $::env(FLOW_RESULTS) 7_eco.spef]
+read_spef -corner fast [file join $::env(FLOW_RESULTS) 7_eco.spef]
 report_stage_slack "After the ECO, extracted"

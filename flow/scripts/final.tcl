@@ -39,6 +39,12 @@ read_sdc $::env(SDC_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $::env(FLOW_RESULTS) 6_final.spef]
+
+# The extraction fills no analysis corner by itself: without these reads
+# the slow corner had no wire load at all (run 05, +0.063 ns against
+# sign-off's -6.373 ns)
+read_spef -corner slow [file join $::env(FLOW_RESULTS) 6_final.spef]
+read_spef -corner fast [file join $::env(FLOW_RESULTS) 6_final.spef]
 report_stage_slack "Final, extracted"
 
 set cells 0

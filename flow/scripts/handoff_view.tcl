@@ -11,7 +11,7 @@ set_thread_count $::env(FLOW_THREADS)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db [file join $::env(FLOW_ECO) vcat_ddc.odb]
+read_db [file join $::env(FLOW_SIGNED) vcat_ddc.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -2,7 +2,7 @@
 # netlist.mk : scan, reset and BIST simulations of the final netlist
 # ----------------------------------------------------------------------------
 
-NETLIST         ?= build/flow/eco/vcat_ddc.v
+NETLIST         ?= build/flow/final/vcat_ddc.v
 NETLIST_DIR     ?= build/netlist
 BIST_FAULT_BANK ?= 5
 BIST_FAULT_BIT  ?= 17
