@@ -80,7 +80,10 @@ puts "Overflow after repair: [overflow_places [file join $::env(FLOW_REPORTS) 5_
 # Antennas
 # ---------------------------------------------------------------
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# One round only: in run 06 the rerouting after 571 diodes had not ended
+# after 45 minutes of its congestion passes. What is left goes to the
+# rounds after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 5_1_antenna.rpt]
 
 # The diodes are legalized by the repair itself and need their supplies
