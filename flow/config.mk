@@ -64,6 +64,9 @@ export MACRO_HALO        = 10
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
+# Antenna repair after detailed routing, each round a reroute
+export ANTENNA_ROUNDS = 1
+
 # ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------

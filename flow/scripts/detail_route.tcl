@@ -42,9 +42,11 @@ detailed_route {*}$route_options
 # Antennas
 # ---------------------------------------------------------------
 
-# The routes differ from the global ones that the first repair judged, so
-# nets still over the ratio get diodes and are routed again, twice at most
-for {set round 1} {$round <= 2} {incr round} {
+# The routed database is saved first, since the repair reroutes through
+# the global router and may not end in time. Nets over the ratio then get
+# diodes and are routed again, in ANTENNA_ROUNDS rounds at most.
+save_stage 5_2_route
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
     break
   }

@@ -80,13 +80,11 @@ puts "Overflow after repair: [overflow_places [file join $::env(FLOW_REPORTS) 5_
 # Antennas
 # ---------------------------------------------------------------
 
-# One round only: in run 06 the rerouting after 571 diodes had not ended
-# after 45 minutes of its congestion passes. What is left goes to the
-# rounds after detailed routing.
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+# Diodes are left to the rounds after detailed routing. In run 06 the
+# global router's rerouting after 571 diodes here had not ended after 45
+# minutes of congestion passes, even with one round of repair.
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 5_1_antenna.rpt]
 
-# The diodes are legalized by the repair itself and need their supplies
 check_placement -verbose
 global_connect
 
