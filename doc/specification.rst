@@ -864,9 +864,10 @@ The shared units, about 1,660 flip-flops, and the bus side of the FIFO
 run at any load, and they make up over half of the quarter-load figure
 of 46% of the full-load count. Taken as a flip-flop ratio this is above
 the 45% power limit of section 1.2, so the quarter-load power run
-decides that target. The flat synthesis of the flow maps 7,945 flip-
-flops and 382 clock gates, of which 40 are the root gates of section 8.2
-and the rest fine-grain gates on registers with an enable.
+decides that target. The table counts the flip-flops of the design
+plan. The flat synthesis of the frozen RTL (section 10.4) maps 9,100
+flip-flops and 439 clock gates, of which 40 are the root gates of
+section 8.2 and the rest fine-grain gates on registers with an enable.
 
 8.4 Memory selects
 ------------------
@@ -881,8 +882,9 @@ asserted outside a BIST run.
 --------
 
 The design has full scan with eight chains, balanced so that the longest
-is at most 10% longer than the shortest. With 7,945 flip-flops a
-chain holds about 990, and a load takes about 40 us at 25 MHz. Each
+is at most 10% longer than the shortest. With the 9,100 flip-flops of
+the frozen RTL a chain holds 1,137 or 1,138, and a load takes about
+46 us at 25 MHz. Each
 chain stays in one clock domain or has a lockup latch where it changes
 domain, and no chain ends on the first stage of a synchronizer. scan_en
 opens every clock gate through its SCE pin, and test_mode makes every
