@@ -14,6 +14,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 03    cdbbac0 detail place -6.227    -729.5     -0.292   --         --    49,195      810,126
 04    (2)     global route -1.091    -43.5      -1.327   2          --    48,785      807,183
 05    b611ca1 detail route -6.373    -1829      -1.367   0          0     48,785      807,183
+06    (3)     final        -10.613   -1745      -0.820   0          0     48,785      807,183
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -24,6 +25,10 @@ figure is after hold repair at the clock tree stage.
 and global routing of commit e553346. Placed timing of that run, before
 the tree, is +0.031 ns (TNS 0). The global route figures are with
 global-route parasitics after setup repair, before the stage stopped.
+
+(3) Placement of commit 4252923, the clock tree of commit 33f5c24 with
+the shift hold stage of c254b70, global and detailed routing of commit
+afe4e05. Its figures are sign-off's slack group on the final database.
 
 Run 05's timing figures are sign-off's timing group on the routed
 database before the ECO (setup and hold at the slow corner). Its overflow
@@ -40,3 +45,7 @@ Records:
   resources that cleared the gutters (picture ``04_cts.png``).
 * ``05_global_and_detailed_route.rst``: the first routed database, clean
   in the router, and sign-off timing on it.
+* ``06_clock_gates_and_whole_signoff.rst``: root gates held at the clock
+  root, clock gate drivers, antenna repair after detailed routing, and
+  the whole sign-off run on the routed database of run 05 (picture
+  ``06_route.png``).

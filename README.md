@@ -19,13 +19,16 @@ gutters between the columns are kept free of cells for the north to south
 routes.
 
 **Status: not signed off.** The RTL is frozen at commit 4252923
-(`doc/specification.rst`, section 10.4). Placed timing meets the period.
-Run 05 routed the design with no router violations, but sign-off's timing
-group reads -6.37 ns of setup, -1.37 ns of hold and -4.30 ns of reset
-recovery on that database, with slew misses on the scan enable nets
-(`runs/05_global_and_detailed_route.rst`). No whole sign-off run, GDS
-check, power or IR figure of the routed design has been recorded yet.
-Every open item is listed in `signoff/pending`.
+(`doc/specification.rst`, section 10.4). A whole sign-off run of the
+routed database of run 05 (`runs/06_clock_gates_and_whole_signoff.rst`)
+passes every check except timing, clocks, electrical limits, antennas and
+mutants, which stand open in `signoff/pending` with their figures: setup
+-6.37 ns, hold -1.37 ns and reset recovery -4.30 ns at the slow corner.
+Run 06 rebuilt the clock tree with buffered clock gates and routed clean,
+but sign-off reads its routed setup as worse (-10.61 ns),
+because the enable flops that the tree stage moves to the clock root
+leave their logic behind. Sign-off and the hand-off views read the final
+stage's database, since no ECO round has routed clean yet.
 
 ## Targets and results
 
@@ -35,28 +38,47 @@ Each figure below names the run that made it. Runs are described in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.031 ns, TNS 0 | run 04, commit 4252923 |
-| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -6.373 ns, hold -1.367 ns, recovery -4.298 ns (slow corner, func) | signoff timing group, run 05 before the ECO |
-| Global routing overflow | 0 | 2 after the congestion iterations, 0 after repair | run 05 |
-| Detailed routing | no violation | 0 (router's count) | run 05 |
-| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.71 to 2.68 ns | run 04, clock tree stage |
+| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -6.373 ns, hold -1.367 ns, recovery -4.298 ns (slow corner, func) | whole sign-off run, routed database of run 05 |
+| Setup and hold, run 06 | >= 0 ns | setup -10.613 ns, hold -0.744 ns slow and -0.820 ns fast, recovery -3.623 ns | signoff --only slack,clocks,electrical,antenna, final database of run 06 |
+| Global routing overflow | 0 | 2 after the congestion iterations, 0 after repair (39 and 0 in run 06) | run 05 |
+| Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 05; run 06 also 0 |
+| Antennas | none over the ratio | 78 nets (run 05), 54 after one repair round (run 06, router's check) | whole sign-off run; run 06 |
+| DRC and LVS of the GDS | clean | DRC_RESULT; LVS passes | whole sign-off run, run 05 |
+| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.44 to 2.63 ns | run 06, clock tree stage |
 | Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit b160f71 |
 | Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit b160f71 |
 | Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | signoff coverage check, commit b160f71 |
 | Mutants caught, draw over all modules | >= 85% | 83% (25 of 30) | signoff mutants check, bench of commit b160f71 |
 | Mutants caught, control logic | >= 70% | 90% (18 of 20) | signoff mutants check, bench of commit b160f71 |
-| Idle standard-cell power / full load | <= 15% | 3.99% (estimate, placed netlist, estimated parasitics) | own power script, placement of the RTL of commit 9c4ea51 |
-| Quarter-load standard-cell power / full load | <= 45% | 41.94% (estimate, as above) | own power script, as above |
-| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, same placed netlist |
+| Idle standard-cell power / full load | <= 15% | 13.06% (8.30 of 63.52 mW) | own power script, routed netlist and SPEF of run 05 |
+| Quarter-load standard-cell power / full load | <= 45% | 55.25% (35.09 of 63.52 mW), a miss | own power script, as above |
+| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, routed netlist of run 05 |
 | Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, commit b160f71 |
-| Static IR drop at full-load power | <= 1.6% | not run | |
+| Static IR drop at full-load power | <= 1.6% | IR_RESULT | whole sign-off run, routed database of run 05 |
 | Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 |
 | Utilization at floorplan | 53% | 52.97% | run 04 floorplan stage |
 | Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 04 stitch stage |
-| Scan shift, four-state reset, netlist BIST | pass | pass on the placed netlist (not the final one) | own netlist scripts, placement of the RTL of commit 9c4ea51 |
+| Scan shift, four-state reset, netlist BIST | pass | pass (8 chains, 1,298 shift cycles; 84 control bits known; 12 banks in 20,497 cycles) | own netlist scripts, routed netlist of run 05 |
 
-The power, gated-flop and netlist figures were measured on a netlist
-written from the placed database, not on the final netlist, and stand as
-estimates until `make signoff` runs them on the routed design.
+The power, gated-flop and netlist figures were measured on the routed
+netlist of run 05 with the parasitics that its final stage extracted.
+The quarter-load ratio misses its limit because the clock tree above the
+gates toggles at any load (25.9 of 35.1 mW at quarter load is clock
+power).
+
+## Known weaknesses
+
+The following are not caught by any check of the project:
+
+* The register file is released by rst_n (HRESETn) without a
+  synchronizer. The functional constraints bound its recovery from the
+  port by a maximum delay and cut removal, so removal is not timed, and
+  sign-off takes the crossing on its written reason without checking it.
+* A group or LCAS change drops a bit of the provisioning mask to clk_bus
+  for one clk cycle, shorter than a clk_bus cycle. The bus side then
+  keeps passing that timeslot's bytes. The testbench does not exercise it.
+* Equivalence is proved with scan_en low only. The chains are checked by
+  the own scan shift simulation, not by sign-off.
 
 ## Tools
 
