@@ -163,3 +163,97 @@ worst pins.
 Buffering the test enables after the tree and the clock gate drivers
 took the scan enable nets off the slew list and cut the clock slew, but
 the enable flops' long nets outweigh that in setup and recovery.
+
+5. Whole sign-off run on the routed database of run 05
+======================================================
+
+``signoff run signoff/vcat_ddc.toml -j 6 --record`` ran from a clean
+clone of commit 17bbf19, with run 05's final database, GDS and netlist
+and the synthesised netlist of the same RTL placed under build/flow as
+the configuration names them. A first start was stopped after a quarter
+of an hour, since the pending rows of structure, crossings and
+equivalence no longer had a miss under them. The second start read::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  bench        12 of 12 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  coverage     3 of 3 items passed
+    OPEN  antenna      0 of 1 items passed (78 nets, worst ratio 471 on Metal4)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   1 of 19 items passed
+    OPEN  slack        27 of 36 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          10 of 10 items passed
+    OPEN  clocks       13 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed (0.64% on VDD, 0.87% on VSS)
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      16 of 16 items passed
+    OPEN  mutants      1 of 2 items passed (25 of 30, 83%)
+
+The open items are those of section 3 of the run 05 record, with the same
+figures, and each has its row in ``signoff/pending``. Equivalence and
+the RTL check pass once the configuration lists the scan ports as
+inserted at layout and compares with scan_en low. Before that, every scan
+flop's next state differed, and 768 BIST data inputs of the banks with
+them. The IR drop is static, with the six feed points of each rail.
+
+DRC has no verdict in this record. Its two slowest decks, the kit's
+full rule set and the latch-up rules, run flat on one thread each, and
+they had run for 2 h 23 min when this record was written. In an earlier
+start that was stopped, the other decks of the check (front and back end,
+wells, the other latch-up rules, metal and fill) found nothing in the
+same GDS. Because the run has not ended, there is no verdict line and
+runs/signoff.csv has not been written yet.
+
+6. Own scripts on the routed netlist of run 05
+==============================================
+
+``make netlist-checks`` and ``make power-checks`` ran on run 05's final
+netlist, database and SPEF (the final stage's extraction), each in a
+build folder of its own. Their summaries:
+
+=============================== ============================== =======
+Script                          Result                         Verdict
+=============================== ============================== =======
+Scan shift, every chain         8 chains of 1,137 or 1,138     pass
+                                flops, 1,298 shift cycles
+Four-state reset                84 control bits known in each  pass
+                                of 1,000 cycles
+Memory BIST, all banks at once  March C- in 20,497 cycles,     pass
+                                stuck bit 17 of bank 5 caught
+Flip-flops behind clock gates   8,950 of 9,100 (98.35%)        pass
+Utilization at floorplan        52.97% (target 53%)            pass
+Idle power / full load          8.30 / 63.52 mW = 13.06%       pass
+Quarter-load power / full load  35.09 / 63.52 mW = 55.25%      miss
+Clocked flip-flops by unit      30 cells of the table differ   listed
+=============================== ============================== =======
+
+The quarter-load miss stands in ``signoff/pending``. Clock power is
+25.9 of 35.1 mW at quarter load and 43.2 of 63.5 mW at full load: the
+root tree, the gate drivers and the trees up to the gates toggle at any
+load. The by-unit table differs from the specification's plan, which
+counted 7,941 flip-flops against 9,100 in the netlist. The script
+reports the differences, since the table gives no tolerance.
+
+7. Not done in this run
+=======================
+
+* No ECO round. Run 06's timing is too far off for one, and the round of
+  run 05 did not route.
+* ``make signoff`` was not run end to end from a clean checkout. Its
+  parts ran one by one as described above, and CI passed on a clean
+  clone of commit 062c73d in 20 minutes.
+* The own scripts did not run on run 06's netlist.
+
