@@ -43,7 +43,7 @@ Each figure below names the run that made it. Runs are described in
 | Global routing overflow | 0 | 2 after the congestion iterations, 0 after repair (39 and 0 in run 06) | run 05 |
 | Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 05; run 06 also 0 |
 | Antennas | none over the ratio | 78 nets (run 05), 54 after one repair round (run 06, router's check) | whole sign-off run; run 06 |
-| DRC and LVS of the GDS | clean | DRC_RESULT; LVS passes | whole sign-off run, run 05 |
+| DRC and LVS of the GDS | clean | DRC had no verdict when recorded (still running); LVS passes | whole sign-off run, run 05 |
 | Macro clock lead over its registers, slow corner | about 1.5 ns | 1.44 to 2.63 ns | run 06, clock tree stage |
 | Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit b160f71 |
 | Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit b160f71 |
@@ -54,7 +54,7 @@ Each figure below names the run that made it. Runs are described in
 | Quarter-load standard-cell power / full load | <= 45% | 55.25% (35.09 of 63.52 mW), a miss | own power script, as above |
 | Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, routed netlist of run 05 |
 | Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, commit b160f71 |
-| Static IR drop at full-load power | <= 1.6% | IR_RESULT | whole sign-off run, routed database of run 05 |
+| Static IR drop at full-load power | <= 1.6% | 0.64% on VDD, 0.87% on VSS (static) | whole sign-off run, routed database of run 05 |
 | Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 |
 | Utilization at floorplan | 53% | 52.97% | run 04 floorplan stage |
 | Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 04 stitch stage |
