@@ -209,13 +209,15 @@ inserted at layout and compares with scan_en low. Before that, every scan
 flop's next state differed, and 768 BIST data inputs of the banks with
 them. The IR drop is static, with the six feed points of each rail.
 
-DRC has no verdict in this record. Its two slowest decks, the kit's
-full rule set and the latch-up rules, run flat on one thread each, and
-they had run for 2 h 23 min when this record was written. In an earlier
-start that was stopped, the other decks of the check (front and back end,
-wells, the other latch-up rules, metal and fill) found nothing in the
-same GDS. Because the run has not ended, there is no verdict line and
-runs/signoff.csv has not been written yet.
+DRC did not finish: the latch-up deck ran flat on one thread for its
+whole allowance, and the check ended with an error::
+
+    ERROR drc          2 of 3 items passed, 12496 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL vcat_ddc (not signed off): 22 passed; failed: drc; open: mutants, antenna, slack, clocks, electrical
+
+The run wrote runs/signoff.csv (22 figures). DRC of the GDS is therefore
+unchecked, and a time-out counts as a failure.
 
 6. Own scripts on the routed netlist of run 05
 ==============================================

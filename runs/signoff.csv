@@ -1,0 +1,23 @@
+name,figure,value
+vcat_ddc,bench_bist_pin_cycles,20368
+vcat_ddc,bench_bist_register_cycles,20490
+vcat_ddc,bench_counter_write_zero_shift,3
+vcat_ddc,bench_cycles,432866
+vcat_ddc,bench_cycles_per_word,11.3543
+vcat_ddc,bench_irq_event_cycles,3
+vcat_ddc,bench_irq_write_cycles,3
+vcat_ddc,bench_power_from_ns,3.63011e+06
+vcat_ddc,bench_power_to_ns,4.13011e+06
+vcat_ddc,cell_area_um2,1.28463e+06
+vcat_ddc,core_area_um2,7.76712e+06
+vcat_ddc,die_area_um2,8.06623e+06
+vcat_ddc,excepted_endpoints,2329
+vcat_ddc,exceptions,24
+vcat_ddc,hold_slack_ns,-1.36673
+vcat_ddc,max_delays_ns,61.876
+vcat_ddc,period_ns,9.708
+vcat_ddc,power_mw,63.3884
+vcat_ddc,setup_slack_ns,-6.37306
+vcat_ddc,synth_cells,98866
+vcat_ddc,timed_endpoints,51795
+vcat_ddc,wire_length_um,7.38338e+06

@@ -43,7 +43,7 @@ Each figure below names the run that made it. Runs are described in
 | Global routing overflow | 0 | 2 after the congestion iterations, 0 after repair (39 and 0 in run 06) | run 05 |
 | Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 05; run 06 also 0 |
 | Antennas | none over the ratio | 78 nets (run 05), 54 after one repair round (run 06, router's check) | whole sign-off run; run 06 |
-| DRC and LVS of the GDS | clean | DRC had no verdict when recorded (still running); LVS passes | whole sign-off run, run 05 |
+| DRC and LVS of the GDS | clean | DRC not finished (latch-up deck past its 180-minute allowance, a failure); LVS passes | whole sign-off run, run 05 |
 | Macro clock lead over its registers, slow corner | about 1.5 ns | 1.44 to 2.63 ns | run 06, clock tree stage |
 | Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit b160f71 |
 | Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit b160f71 |
