@@ -46,6 +46,15 @@ modes     = ["func"]
 output_ns = [0.0, 4.4]
 
 # ---------------------------------------------------------------
+# Layout decks
+# ---------------------------------------------------------------
+
+# The kit's maximal rule set is left out as at a release of over 10,000
+# cells. On this 8 mm2 die its latch-up rules ran past three hours.
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------
 
