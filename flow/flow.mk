@@ -58,8 +58,8 @@ floorplan: $(FLOW_RESULTS)/2_3_pdn.odb
 
 # Scan chains are stitched by location in a script named by
 # POST_GLOBAL_PLACE_TCL, which the global placement stage sources.
-$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_3_pdn.odb flow/scripts/global_place.tcl $(STAGE_COMMON) \
-                                      $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_3_pdn.odb flow/scripts/global_place.tcl flow/scripts/clock_cells.tcl \
+                                      $(STAGE_COMMON) $(POST_GLOBAL_PLACE_TCL)
 	$(call stage,3_1_global_place,global_place)
 
 $(FLOW_RESULTS)/3_2_detail_place.odb: $(FLOW_RESULTS)/3_1_global_place.odb flow/scripts/detail_place.tcl \
@@ -73,7 +73,8 @@ place: $(FLOW_RESULTS)/3_2_detail_place.odb
 # Clock tree
 # ---------------------------------------------------------------
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl $(STAGE_COMMON)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_cells.tcl \
+                             $(STAGE_COMMON)
 	$(call stage,4_1_cts,cts)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.tcl flow/scripts/report_cts.tcl \

@@ -4,11 +4,23 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] clock_cells.tcl]
 
 load_stage 2_3_pdn
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+
+# ---------------------------------------------------------------
+# Clock cells
+# ---------------------------------------------------------------
+
+# The root gates with their enable flops and the macro gates are placed
+# and held first, so that the placer builds the enable logic round them.
+# Moved only at the tree stage, they left that logic behind, and its last
+# gate drove a net across the die (run 06).
+place_root_gates
+place_macro_gates
 
 # ---------------------------------------------------------------
 # Placement
@@ -19,7 +31,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_pins_by_side
 
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
 # ---------------------------------------------------------------
 # Scan stitching
