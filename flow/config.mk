@@ -64,8 +64,10 @@ export MACRO_HALO        = 10
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
-# Antenna repair after detailed routing, each round a reroute
-export ANTENNA_ROUNDS = 1
+# Antenna repair after detailed routing and after the ECO, each round a
+# reroute
+export ANTENNA_ROUNDS     = 1
+export ECO_ANTENNA_ROUNDS = 2
 
 # ---------------------------------------------------------------
 # Scan

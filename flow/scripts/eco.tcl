@@ -45,10 +45,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Slew, capacitance and fanout first, with the test pins freed as at the
+# other stages
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_stage_slack "After electrical repair"
+
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
 set repair_limits {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
+repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
 
 # Only new and resized cells may move: the rest are locked while the
@@ -103,9 +110,18 @@ puts "ECO: $added cells added, $changed resized or moved, [dict size $touched] n
 # ---------------------------------------------------------------
 
 global_route -end_incremental
-detailed_route \
-  -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] \
-  -verbose 1
+set route_options [list -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] -verbose 1]
+detailed_route {*}$route_options
+
+# Rerouted long nets can break the antenna ratio again
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+    break
+  }
+  puts "Antenna round $round"
+  global_connect
+  detailed_route {*}$route_options
+}
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
