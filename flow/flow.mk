@@ -130,9 +130,9 @@ final: $(FLOW_FINAL)/vcat_ddc.gds
 # Hand-off views
 # ---------------------------------------------------------------
 
-# The signed-off stage: the final database, until an ECO round routes
-# clean and takes its place
-export FLOW_SIGNED = $(FLOW_FINAL)
+# The signed-off stage is the ECO round's, which routed clean in run 07
+export FLOW_SIGNED      = $(FLOW_ECO)
+export FLOW_SIGNED_SPEF = $(FLOW_RESULTS)/7_eco.spef
 
 HANDOFF_DIR = build/handoff
 export HANDOFF_DIR := $(abspath $(HANDOFF_DIR))

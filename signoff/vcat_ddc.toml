@@ -11,8 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/vcat_ddc/base/1_2_yosys.v"
-odb   = "build/flow/final/vcat_ddc.odb"
-gds   = "build/flow/final/vcat_ddc.gds"
+odb   = "build/flow/eco/vcat_ddc.odb"
+gds   = "build/flow/eco/vcat_ddc.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

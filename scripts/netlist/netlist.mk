@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# netlist.mk : scan, reset and BIST simulations of the final netlist
+# netlist.mk : scan, reset and BIST simulations of the signed netlist
 # ----------------------------------------------------------------------------
 
-NETLIST         ?= build/flow/final/vcat_ddc.v
+NETLIST         ?= $(FLOW_SIGNED)/vcat_ddc.v
 NETLIST_DIR     ?= build/netlist
 BIST_FAULT_BANK ?= 5
 BIST_FAULT_BIT  ?= 17

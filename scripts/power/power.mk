@@ -6,9 +6,9 @@
 # Inputs
 # ---------------------------------------------------------------
 
-NETLIST       ?= build/flow/final/vcat_ddc.v
-SPEF          ?= build/flow/results/ihp-sg13g2/vcat_ddc/base/6_final.spef
-ODB           ?= build/flow/final/vcat_ddc.odb
+NETLIST       ?= $(FLOW_SIGNED)/vcat_ddc.v
+SPEF          ?= $(FLOW_SIGNED_SPEF)
+ODB           ?= $(FLOW_SIGNED)/vcat_ddc.odb
 FLOORPLAN_ODB ?= build/flow/results/ihp-sg13g2/vcat_ddc/base/2_2_floorplan.odb
 
 POWER_DIR     ?= build/power
