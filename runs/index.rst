@@ -15,6 +15,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 04    (2)     global route -1.091    -43.5      -1.327   2          --    48,785      807,183
 05    b611ca1 detail route -6.373    -1829      -1.367   0          0     48,785      807,183
 06    (3)     final        -10.613   -1745      -0.820   0          0     48,785      807,183
+07    (4)     ECO          -2.228    -255       -0.002   0          0     48,785      807,183
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -29,6 +30,10 @@ global-route parasitics after setup repair, before the stage stopped.
 (3) Placement of commit 4252923, the clock tree of commit 33f5c24 with
 the shift hold stage of c254b70, global and detailed routing of commit
 afe4e05. Its figures are sign-off's slack group on the final database.
+
+(4) Placement, tree and routing of commit bea57fc (routing scripts as at
+afe4e05) and the ECO stage of commit 1dde9c0. Its figures are sign-off's
+slack group on the ECO round's database.
 
 Run 05's timing figures are sign-off's timing group on the routed
 database before the ECO (setup and hold at the slow corner). Its overflow
@@ -49,3 +54,7 @@ Records:
   root, clock gate drivers, antenna repair after detailed routing, and
   the whole sign-off run on the routed database of run 05 (picture
   ``06_route.png``).
+* ``07_preplaced_clock_cells_and_eco.rst``: root gates, enable flops and
+  macro gates placed before global placement, the first ECO round that
+  routed clean, and the whole sign-off run on its database (picture
+  ``07_route.png``).

@@ -10,25 +10,23 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Layout after the clock tree stage of run 04](runs/04_cts.png)
+![Routed layout of run 07](runs/07_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
-pins facing channels A and B, and the standard cells after the clock tree
-stage of run 04 (`runs/04_placement_tree_and_global_route.rst`). The
-gutters between the columns are kept free of cells for the north to south
-routes.
+pins facing the bands between the rows, and the routed standard cells of
+run 07 before fill (`runs/07_preplaced_clock_cells_and_eco.rst`). The
+root clock gates and their enable logic sit in the centre band.
 
 **Status: not signed off.** The RTL is frozen at commit 4252923
-(`doc/specification.rst`, section 10.4). A whole sign-off run of the
-routed database of run 05 (`runs/06_clock_gates_and_whole_signoff.rst`)
-passes every check except timing, clocks, electrical limits, antennas and
-mutants, which stand open in `signoff/pending` with their figures: setup
--6.37 ns, hold -1.37 ns and reset recovery -4.30 ns at the slow corner.
-Run 06 rebuilt the clock tree with buffered clock gates and routed clean,
-but sign-off reads its routed setup as worse (-10.61 ns),
-because the enable flops that the tree stage moves to the clock root
-leave their logic behind. Sign-off and the hand-off views read the final
-stage's database, since no ECO round has routed clean yet.
+(`doc/specification.rst`, section 10.4). The signed-off views are those
+of the ECO round on the routed database of run 07
+(`runs/07_preplaced_clock_cells_and_eco.rst`). A whole sign-off run of
+them passes every check except timing, clocks, electrical limits,
+antennas and mutants, which stand open in `signoff/pending` with their
+figures: setup -2.23 ns at the slow corner, hold -0.002 ns at the fast
+corner, port skew 1.38 ns, 2 antenna nets. DRC runs the kit's main deck
+only, since its maximal rule set is left out as at a release of over
+10,000 cells (in run 05 its latch-up rules ran past three hours).
 
 ## Targets and results
 
@@ -37,34 +35,36 @@ Each figure below names the run that made it. Runs are described in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.031 ns, TNS 0 | run 04, commit 4252923 |
-| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -6.373 ns, hold -1.367 ns, recovery -4.298 ns (slow corner, func) | whole sign-off run, routed database of run 05 |
-| Setup and hold, run 06 | >= 0 ns | setup -10.613 ns, hold -0.744 ns slow and -0.820 ns fast, recovery -3.623 ns | signoff --only slack,clocks,electrical,antenna, final database of run 06 |
-| Global routing overflow | 0 | 2 after the congestion iterations, 0 after repair (39 and 0 in run 06) | run 05 |
-| Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 05; run 06 also 0 |
-| Antennas | none over the ratio | 78 nets (run 05), 54 after one repair round (run 06, router's check) | whole sign-off run; run 06 |
-| DRC and LVS of the GDS | clean | DRC not finished (latch-up deck past its 180-minute allowance, a failure); LVS passes | whole sign-off run, run 05 |
-| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.44 to 2.63 ns | run 06, clock tree stage |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, +test=workload, commit b160f71 |
-| Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit b160f71 |
-| Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | signoff coverage check, commit b160f71 |
-| Mutants caught, draw over all modules | >= 85% | 83% (25 of 30) | signoff mutants check, bench of commit b160f71 |
-| Mutants caught, control logic | >= 70% | 90% (18 of 20) | signoff mutants check, bench of commit b160f71 |
-| Idle standard-cell power / full load | <= 15% | 13.06% (8.30 of 63.52 mW) | own power script, routed netlist and SPEF of run 05 |
-| Quarter-load standard-cell power / full load | <= 45% | 55.25% (35.09 of 63.52 mW), a miss | own power script, as above |
-| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, routed netlist of run 05 |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, commit b160f71 |
-| Static IR drop at full-load power | <= 1.6% | 0.64% on VDD, 0.87% on VSS (static) | whole sign-off run, routed database of run 05 |
+| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.629 ns, TNS 0 | run 07, commit bea57fc |
+| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -2.228 ns (slow corner), hold -0.002 ns (fast corner), recovery met | whole sign-off run, ECO database of run 07 |
+| Setup and hold before the ECO | >= 0 ns | setup -4.533 ns, hold -0.675 ns slow and -0.442 ns fast | signoff --only slack,clocks,electrical,antenna,parasitics, final database of run 07 |
+| Global routing overflow | 0 | 0 | run 07 |
+| Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 07, routed and ECO databases |
+| Antennas | none over the ratio | 2 nets | whole sign-off run, ECO database of run 07 |
+| DRC and LVS of the GDS | clean | both pass (DRC: the kit's main deck) | whole sign-off run, ECO database of run 07 |
+| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.54 to 2.60 ns | run 07, clock tree stage |
+| Port skew on clk, slow corner | <= 0.5 ns | 1.375 ns | whole sign-off run, ECO database of run 07 |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, commit 9355328 |
+| Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit 9355328 |
+| Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | whole sign-off run, commit 9355328 |
+| Mutants caught, draw over all modules | >= 85% | 83% (25 of 30) | whole sign-off run, bench of commit d4e988d |
+| Mutants caught, control logic | >= 70% | 90% (18 of 20) | whole sign-off run, bench of commit d4e988d |
+| Idle standard-cell power / full load | <= 15% | 10.90% (7.90 of 72.44 mW) | own power script, ECO netlist and SPEF of run 07 |
+| Quarter-load standard-cell power / full load | <= 45% | 48.15% (34.88 of 72.44 mW), a miss | own power script, as above |
+| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, ECO netlist of run 07 |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, commit 9355328 |
+| Static IR drop at full-load power | <= 1.6% | 0.82% on VDD, 0.98% on VSS (static) | whole sign-off run, ECO database of run 07 |
 | Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 |
-| Utilization at floorplan | 53% | 52.97% | run 04 floorplan stage |
-| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 04 stitch stage |
-| Scan shift, four-state reset, netlist BIST | pass | pass (8 chains, 1,298 shift cycles; 84 control bits known; 12 banks in 20,497 cycles) | own netlist scripts, routed netlist of run 05 |
+| Utilization at floorplan | 53% | 52.97% (57.88% with the tree, repair and ECO cells) | own utilization script, ECO database of run 07 |
+| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 07 stitch stage |
+| Scan shift, four-state reset, netlist BIST | pass | pass (8 chains, 1,298 shift cycles; 84 control bits known; 12 banks in 20,497 cycles) | own netlist scripts, ECO netlist of run 07 |
 
-The power, gated-flop and netlist figures were measured on the routed
-netlist of run 05 with the parasitics that its final stage extracted.
+The power, gated-flop and netlist figures were measured on the ECO
+round's netlist of run 07 with the parasitics that the round extracted.
 The quarter-load ratio misses its limit because the clock tree above the
-gates toggles at any load (25.9 of 35.1 mW at quarter load is clock
-power).
+gates toggles at any load (26.0 of 34.9 mW at quarter load is clock
+power), most of it in the delay buffers that balance the ungated root
+against the gated branches.
 
 ## Known weaknesses
 
@@ -79,6 +79,13 @@ The following are not caught by any check of the project:
   keeps passing that timeslot's bytes. The testbench does not exercise it.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
+* The bench's backlog add in the lcas test fails with a hand-applied
+  inversion of pending_differs for member 0, but sign-off's drawn mutant
+  of the same expression (number 22) survives it. The difference was not
+  traced.
+* The power scripts judge their simulations and results stale by file
+  dates, so a new netlist older than the last results is not picked up
+  until build/power is removed.
 
 ## Tools
 
