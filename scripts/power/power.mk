@@ -47,6 +47,25 @@ POWER_KEEP = > $(POWER_DIR)/$@.txt 2>&1; status=$$?; cat $(POWER_DIR)/$@.txt; ex
 .SECONDARY: $(POWER_SAIFS) $(POWER_RESULTS)
 
 # ---------------------------------------------------------------
+# Input stamp
+# ---------------------------------------------------------------
+
+# The netlist and SPEF come from another stage and can be older than the
+# last results, so their content decides what is stale, not their dates.
+# The stamp is written when make reads this file, and only when the
+# checksums change.
+POWER_STAMP = $(POWER_DIR)/inputs.sha256
+
+ifneq ($(wildcard $(NETLIST)),)
+POWER_STAMP_STATUS := $(shell mkdir -p $(POWER_DIR) && sha256sum $(NETLIST) $(SPEF) > $(POWER_STAMP).new 2>/dev/null \
+  && { cmp -s $(POWER_STAMP).new $(POWER_STAMP) && rm -f $(POWER_STAMP).new || mv $(POWER_STAMP).new $(POWER_STAMP); } \
+  || { rm -f $(POWER_STAMP).new $(POWER_STAMP); echo unread; })
+endif
+
+$(POWER_STAMP):
+	@echo "ERROR NETLIST $(NETLIST) or SPEF $(SPEF) cannot be read"; exit 2
+
+# ---------------------------------------------------------------
 # Netlist simulation
 # ---------------------------------------------------------------
 
@@ -56,7 +75,7 @@ $(POWER_SIM_DIR)/cells.v: $(POWER_CELL_LIB)
 	@mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(POWER_CELL_LIB); write_verilog -noattr $@"
 
-$(POWER_SIM): $(POWER_SIM_DIR)/cells.v $(wildcard $(NETLIST)) $(POWER_BENCH) \
+$(POWER_SIM): $(POWER_SIM_DIR)/cells.v $(POWER_STAMP) $(POWER_BENCH) \
               scripts/power/clock_gate_cell.sv scripts/power/power_window.sv \
               scripts/power/power_main.cpp scripts/power/trace.vlt
 	@test -r "$(NETLIST)" || { echo "ERROR NETLIST $(NETLIST) cannot be read"; exit 2; }
@@ -82,7 +101,7 @@ $(POWER_SIM_DIR)/%.saif: $(POWER_SIM) design.json
 # Power of each workload
 # ---------------------------------------------------------------
 
-$(POWER_DIR)/results/%.txt: $(POWER_SIM_DIR)/%.saif $(wildcard $(NETLIST) $(SPEF)) $(POWER_SDC) \
+$(POWER_DIR)/results/%.txt: $(POWER_SIM_DIR)/%.saif $(POWER_STAMP) $(POWER_SDC) \
                             scripts/power/workload_power.tcl scripts/power/design.tcl
 	@mkdir -p $(@D)
 	rm -f $@

@@ -83,9 +83,6 @@ The following are not caught by any check of the project:
   inversion of pending_differs for member 0, but sign-off's drawn mutant
   of the same expression (number 22) survives it. The difference was not
   traced.
-* The power scripts judge their simulations and results stale by file
-  dates, so a new netlist older than the last results is not picked up
-  until build/power is removed.
 
 ## Tools
 
