@@ -27,6 +27,10 @@ figures: setup -2.23 ns at the slow corner, hold -0.002 ns at the fast
 corner, port skew 1.38 ns, 2 antenna nets. DRC runs the kit's main deck
 only, since its maximal rule set is left out as at a release of over
 10,000 cells (in run 05 its latch-up rules ran past three hours).
+`make signoff` has not yet been run end to end from a clean checkout.
+Run 07 was built one stage at a time in one build folder with the
+scripts of commits bea57fc and 1dde9c0, and its sign-off run was made
+in a clean clone with the ECO round's views copied in.
 
 ## Targets and results
 
