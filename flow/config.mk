@@ -99,10 +99,20 @@ export CTS_BUF_DISTANCE     = 100
 # Buffers from a far clock gate to the centre of its loads, in um
 export CLOCK_REPEATER_DISTANCE = 200
 
+# Reach of a leaf clock buffer before its far loads get a buffer, in um
+export CLOCK_LEAF_REACH = 200
+
 # Margins after the tree, for what routed parasitics take back
 export SETUP_REPAIR_PASSES  = 50
 export SETUP_SLACK_MARGIN   = 0.3
 export HOLD_SLACK_MARGIN    = 0.1
+
+# ECO on the routed database: two rounds, the second against the
+# extraction of the first. Electrical margin in percent, for the slow
+# corner's maximum RC.
+export ECO_ROUNDS            = 2
+export ECO_SETUP_MARGIN      = 0.1
+export ECO_ELECTRICAL_MARGIN = 15
 
 # Each macro clock leads its interface registers at the slow corner, and
 # is tapped from the root tree that far ahead, plus its gate's delay

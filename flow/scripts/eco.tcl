@@ -14,113 +14,122 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ---------------------------------------------------------------
-# Parasitics
+# Repair rounds
 # ---------------------------------------------------------------
 
-# Extracted parasitics per corner where they are given, otherwise the
-# placement estimate. New nets are estimated in either case.
-set spef_given 0
-foreach corner {slow fast} {
-  set name ECO_SPEF_[string toupper $corner]
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    read_spef -corner $corner $::env($name)
-    incr spef_given
-  }
-}
-if {!$spef_given} {
-  estimate_parasitics -placement
-}
-report_stage_slack "Before the ECO"
-
-# ---------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------
-
+# Each round makes the placement estimate first and reads the extraction
+# over it. Nets in the SPEF keep their extracted values, while the nets
+# that repair creates or changes are estimated. Without the estimate
+# underneath, the new buffers of run 07 were sized for pins alone and
+# left driving up to 727 fF after routing. The second round repairs
+# against the extraction of the first round's routing. Fillers go before
+# the estimate, since the estimator would otherwise hold their removal
+# against the repair.
 remove_fillers
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Slew, capacitance and fanout first, with the test pins freed as at the
-# other stages
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_stage_slack "After electrical repair"
+define_process_corner -ext_model_index 0 X
+set route_options [list -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] -verbose 1]
 
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
 set repair_limits {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
-repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
 
-# Only new and resized cells may move: the rest are locked while the
-# placement is legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# ---------------------------------------------------------------
-# Touched nets
-# ---------------------------------------------------------------
-
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  if {[dict exists $before $name]} {
-    incr changed
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set spef_files {}
+  if {$round == 1} {
+    foreach corner {slow fast} {
+      set name ECO_SPEF_[string toupper $corner]
+      if {[info exists ::env($name)] && $::env($name) ne ""} {
+        lappend spef_files $corner $::env($name)
+      }
+    }
   } else {
-    incr added
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set round_spef [file join $::env(FLOW_RESULTS) 7_eco_round$round.spef]
+    write_spef $round_spef
+    set spef_files [list slow $round_spef fast $round_spef]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
+  estimate_parasitics -placement
+  foreach {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+  report_stage_slack "Round $round, before repair"
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+
+  # Slew and capacitance keep a margin for the slow corner's maximum RC,
+  # which is about 11% above the nominal extraction. The test pins are
+  # freed as at the other stages.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  report_stage_slack "Round $round, after electrical repair"
+
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
+  report_stage_slack "Round $round, after timing repair"
+
+  # Only new and resized cells may move: the rest are locked while the
+  # placement is legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute"
 
-# ---------------------------------------------------------------
-# Routing
-# ---------------------------------------------------------------
-
-global_route -end_incremental
-set route_options [list -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_options
-
-# Rerouted long nets can break the antenna ratio again
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
-    break
+  # Touched nets
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    if {[dict exists $before $name]} {
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
   }
-  puts "Antenna round $round"
-  global_connect
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute"
+
+  # Routing
+  global_route -end_incremental
   detailed_route {*}$route_options
+
+  # Rerouted long nets can break the antenna ratio again
+  for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS)} {incr antenna_round} {
+    if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+      break
+    }
+    puts "Round $round, antenna round $antenna_round"
+    global_connect
+    detailed_route {*}$route_options
+  }
 }
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
 
@@ -141,7 +150,6 @@ write_db      [file join $eco_dir vcat_ddc.odb]
 write_def     [file join $eco_dir vcat_ddc.def]
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $eco_dir vcat_ddc.v]
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
 read_spef -corner slow [file join $::env(FLOW_RESULTS) 7_eco.spef]
