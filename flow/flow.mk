@@ -73,9 +73,12 @@ place: $(FLOW_RESULTS)/3_2_detail_place.odb
 # Clock tree
 # ---------------------------------------------------------------
 
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_cells.tcl \
-                             $(STAGE_COMMON)
-	$(call stage,4_1_cts,cts)
+# The tree and its repair run in sessions of their own, since the timer
+# does not follow every edit that the tree stage makes in the database
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/cts_repair.tcl \
+                             flow/scripts/clock_cells.tcl $(STAGE_COMMON)
+	$(call stage,4_0_tree,cts)
+	$(call stage,4_1_cts,cts_repair)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.tcl flow/scripts/report_cts.tcl \
                            $(SHIFT_SDC_FILE)
@@ -167,9 +170,10 @@ handoff: $(HANDOFF_VIEWS)
 # ECO on the routed database
 # ---------------------------------------------------------------
 
-# Setup and hold left after routing are repaired on the routed database,
-# against the parasitics that the final stage extracted. The round writes
-# its own views, and sign-off reads them only once FLOW_SIGNED names them.
+# Electrical limits, setup and hold left after routing are repaired on
+# the routed database, first against the parasitics that the final stage
+# extracted, then against those of the first round's routing. The stage
+# writes its own views, which FLOW_SIGNED names below.
 export ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
 export ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
 

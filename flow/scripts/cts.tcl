@@ -216,35 +216,112 @@ foreach gate [$block getInsts] {
     $load connect $input_net
   }
 }
-global_connect
 puts "Clock gate drivers: $repeaters buffers"
 
 # ---------------------------------------------------------------
-# Timing after the tree
+# Leaf clock nets
 # ---------------------------------------------------------------
 
-estimate_parasitics -placement
-report_stage_slack "After the tree"
-
-# ---------------------------------------------------------------
-# Timing repair
-# ---------------------------------------------------------------
-
-# Legalizing the repair buffers costs slack again (0.55 ns in run 06), so
-# a second round follows the first legalization
-foreach round {1 2} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
-  report_stage_slack "Round $round, after setup repair"
-
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  report_stage_slack "Round $round, after hold repair"
-
-  detailed_placement
-  estimate_parasitics -placement
-  report_stage_slack "Round $round, legalized"
+# The tree builder's last level can hang registers up to a millimetre
+# from their buffer where the sinks are sparse, which gave up to 487 ps of
+# clock slew at the slow corner in run 07. The loads of a leaf net that
+# reach beyond CLOCK_LEAF_REACH are grouped by place, and every group out
+# of reach gets a buffer of its own at its centre.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_reach  [dbu $::env(CLOCK_LEAF_REACH)]
+set leaf_nets {}
+foreach driver [$block getInsts] {
+  if {![regexp {^(clkbuf|clkrep|delaybuf|wire)} [$driver getName]]} {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  if {$net ne "NULL"} {
+    lappend leaf_nets $driver $net
+  }
 }
+set leaf_buffers 0
+foreach {driver net} $leaf_nets {
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  set far 0
+  set clock_loads 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(clkbuf|clkrep|delaybuf|clkload)} [$inst getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} {
+      set clock_loads 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    lappend loads [list $iterm $x $y]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      set far 1
+    }
+  }
+  if {!$far || !$clock_loads} {
+    continue
+  }
 
-release_held
-check_placement -verbose
+  # Groups of loads within half the reach of their first member, first
+  # member taken in order of x
+  set groups {}
+  foreach load [lsort -integer -index 1 $loads] {
+    lassign $load iterm x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex [lindex $groups $index] 0] first first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $leaf_reach / 2} {
+        lset groups $index [concat [lindex $groups $index] [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $load]
+    }
+  }
 
-save_stage 4_1_cts
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set reach 0
+    foreach load $group {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$reach <= $leaf_reach} {
+      continue
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $leaf_master "clkleaf_$leaf_buffers"]
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output_net [odb::dbNet_create $block "clkleaf_${leaf_buffers}_out"]
+    $output_net setSigType CLOCK
+    [$buffer findITerm X] connect $output_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    incr leaf_buffers
+  }
+}
+global_connect
+puts "Leaf clock nets: $leaf_buffers buffers"
+detailed_placement
+
+# Loads moved between nets through the database keep their old slews in
+# the timer of this session (a fresh load of the same database read 0.5 ns
+# less setup slack), so repair starts from the saved tree in a session of
+# its own
+save_stage 4_0_tree
