@@ -36,10 +36,13 @@ test ci:
 
 # Every result from the RTL to the GDS, the sign-off command on it, and
 # the project's own netlist, scan, reset, BIST and power scripts, which
-# run whatever the command's verdict. Either failing fails the target.
+# run beside the command and whatever its verdict. Either failing fails
+# the target. The scripts' output follows the command's.
 signoff: handoff
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
-	  $(MAKE) --no-print-directory netlist-checks power-checks unprovisioned-selects || status=1; \
+	$(MAKE) --no-print-directory netlist-checks power-checks unprovisioned-selects > build/own_checks.log 2>&1 & own=$$!; \
+	  $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
+	  wait $$own || status=1; \
+	  cat build/own_checks.log; \
 	  exit $$status
 
 include flow/flow.mk
