@@ -83,10 +83,12 @@ The following are not caught by any check of the project:
   keeps passing that timeslot's bytes. The testbench does not exercise it.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* The bench's backlog add in the lcas test fails with a hand-applied
-  inversion of pending_differs for member 0, but sign-off's drawn mutant
-  of the same expression (number 22) survives it. The difference was not
-  traced.
+* The lcas test's add of timeslot 0 catches a fault in the change logic
+  only in some cycle alignments, since other groups drain their backlog
+  in the same stall. The remove of timeslot 0, made with group 0 alone
+  on the output, is the phase that catches such a fault (mutant 22). Its
+  backlog check proves a backlog up to the round before the boundary, and
+  its packet and frame numbers assume the bench's fixed group offsets.
 
 ## Tools
 
