@@ -36,10 +36,11 @@ test ci:
 
 # Every result from the RTL to the GDS, the sign-off command on it, and
 # the project's own netlist, scan, reset, BIST and power scripts, which
-# run beside the command and whatever its verdict. Either failing fails
-# the target. The scripts' output follows the command's.
+# run beside the command and whatever its verdict, each whatever the
+# others' verdicts. Either failing fails the target. The scripts' output
+# follows the command's.
 signoff: handoff
-	$(MAKE) --no-print-directory netlist-checks power-checks unprovisioned-selects > build/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) -k --no-print-directory netlist-checks power-checks unprovisioned-selects > build/own_checks.log 2>&1 & own=$$!; \
 	  $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
 	  wait $$own || status=1; \
 	  cat build/own_checks.log; \
