@@ -16,6 +16,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 05    b611ca1 detail route -6.373    -1829      -1.367   0          0     48,785      807,183
 06    (3)     final        -10.613   -1745      -0.820   0          0     48,785      807,183
 07    (4)     ECO          -2.228    -255       -0.002   0          0     48,785      807,183
+08    b21309e ECO          -2.168    -260       -0.071   0          0     48,785      807,183
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -34,6 +35,9 @@ afe4e05. Its figures are sign-off's slack group on the final database.
 (4) Placement, tree and routing of commit bea57fc (routing scripts as at
 afe4e05) and the ECO stage of commit 1dde9c0. Its figures are sign-off's
 slack group on the ECO round's database.
+
+Run 08 is ``make signoff`` in a clean clone of its commit. Its figures
+are sign-off's slack group on the ECO stage's database.
 
 Run 05's timing figures are sign-off's timing group on the routed
 database before the ECO (setup and hold at the slow corner). Its overflow
@@ -58,3 +62,6 @@ Records:
   macro gates placed before global placement, the first ECO round that
   routed clean, and the whole sign-off run on its database (picture
   ``07_route.png``).
+* ``08_clean_checkout_signoff.rst``: ``make signoff`` from a clean
+  checkout, with leaf clock buffers and two ECO rounds, its whole
+  sign-off run and the project's own scripts (picture ``08_route.png``).

@@ -9,16 +9,16 @@ vcat_ddc,bench_irq_write_cycles,3
 vcat_ddc,bench_loa_clear_cycles,12889
 vcat_ddc,bench_power_from_ns,3.63011e+06
 vcat_ddc,bench_power_to_ns,4.13011e+06
-vcat_ddc,cell_area_um2,1.328e+06
+vcat_ddc,cell_area_um2,1.35618e+06
 vcat_ddc,core_area_um2,7.76712e+06
 vcat_ddc,die_area_um2,8.06623e+06
-vcat_ddc,excepted_endpoints,2331
+vcat_ddc,excepted_endpoints,2373
 vcat_ddc,exceptions,24
-vcat_ddc,hold_slack_ns,-0.002234
+vcat_ddc,hold_slack_ns,-0.070873
 vcat_ddc,max_delays_ns,61.876
 vcat_ddc,period_ns,9.708
-vcat_ddc,power_mw,72.179
-vcat_ddc,setup_slack_ns,-2.22807
+vcat_ddc,power_mw,74.1254
+vcat_ddc,setup_slack_ns,-2.16746
 vcat_ddc,synth_cells,98866
-vcat_ddc,timed_endpoints,51802
-vcat_ddc,wire_length_um,7.1893e+06
+vcat_ddc,timed_endpoints,51823
+vcat_ddc,wire_length_um,7.3021e+06

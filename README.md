@@ -10,27 +10,29 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of run 07](runs/07_route.png)
+![Routed layout of run 08](runs/08_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-run 07 before fill (`runs/07_preplaced_clock_cells_and_eco.rst`). The
-root clock gates and their enable logic sit in the centre band.
+run 08 before fill (`runs/08_clean_checkout_signoff.rst`). The root
+clock gates and their enable logic sit in the centre band.
 
 **Status: not signed off.** The RTL is frozen at commit 4252923
-(`doc/specification.rst`, section 10.4). The signed-off views are those
-of the ECO round on the routed database of run 07
-(`runs/07_preplaced_clock_cells_and_eco.rst`). A whole sign-off run of
-them passes every check except timing, clocks, electrical limits,
-antennas and mutants, which stand open in `signoff/pending` with their
-figures: setup -2.23 ns at the slow corner, hold -0.002 ns at the fast
-corner, port skew 1.38 ns, 2 antenna nets. DRC runs the kit's main deck
-only, since its maximal rule set is left out as at a release of over
-10,000 cells (in run 05 its latch-up rules ran past three hours).
-`make signoff` has not yet been run end to end from a clean checkout.
-Run 07 was built one stage at a time in one build folder with the
-scripts of commits bea57fc and 1dde9c0, and its sign-off run was made
-in a clean clone with the ECO round's views copied in.
+(`doc/specification.rst`, section 10.4). `make signoff` was run end to
+end in a clean clone of commit b21309e (run 08): synthesis to the
+hand-off views in 2 hours 24 minutes with 8 flow threads, then the
+sign-off command and the project's own scripts. The signed-off views are
+those of its ECO stage. Timing, clock port skew and electrical limits
+stand open in `signoff/pending` with their figures: setup -2.17 ns at
+the slow corner, hold -0.07 ns at the fast corner, port skew 1.37 ns,
+34 slew and 92 capacitance pins over. The own quarter-load power ratio
+misses as well (47.94%). DRC runs the kit's main deck only, since its
+maximal rule set is left out as at a release of over 10,000 cells (in
+run 05 its latch-up rules ran past three hours). A second whole run of
+the same views in a clean clone of commit 6fa0bcd, with the bench that
+catches mutant 22 and the pending list of run 08, ended `SIGNOFF OPEN`
+with 25 checks passed and slack, clocks and electrical open, and wrote
+`runs/signoff.csv`.
 
 ## Targets and results
 
@@ -39,35 +41,36 @@ Each figure below names the run that made it. Runs are described in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.629 ns, TNS 0 | run 07, commit bea57fc |
-| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -2.228 ns (slow corner), hold -0.002 ns (fast corner), recovery met | whole sign-off run, ECO database of run 07 |
-| Setup and hold before the ECO | >= 0 ns | setup -4.533 ns, hold -0.675 ns slow and -0.442 ns fast | signoff --only slack,clocks,electrical,antenna,parasitics, final database of run 07 |
-| Global routing overflow | 0 | 0 | run 07 |
-| Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 07, routed and ECO databases |
-| Antennas | none over the ratio | 2 nets | whole sign-off run, ECO database of run 07 |
-| DRC and LVS of the GDS | clean | both pass (DRC: the kit's main deck) | whole sign-off run, ECO database of run 07 |
-| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.54 to 2.60 ns | run 07, clock tree stage |
-| Port skew on clk, slow corner | <= 0.5 ns | 1.375 ns | whole sign-off run, ECO database of run 07 |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, commit 9355328 |
-| Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit 9355328 |
-| Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | whole sign-off run, commit 9355328 |
-| Mutants caught, draw over all modules | >= 85% | 83% (25 of 30) | whole sign-off run, bench of commit d4e988d |
-| Mutants caught, control logic | >= 70% | 90% (18 of 20) | whole sign-off run, bench of commit d4e988d |
-| Idle standard-cell power / full load | <= 15% | 10.90% (7.90 of 72.44 mW) | own power script, ECO netlist and SPEF of run 07 |
-| Quarter-load standard-cell power / full load | <= 45% | 48.15% (34.88 of 72.44 mW), a miss | own power script, as above |
-| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, ECO netlist of run 07 |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, commit 9355328 |
-| Static IR drop at full-load power | <= 1.6% | 0.82% on VDD, 0.98% on VSS (static) | whole sign-off run, ECO database of run 07 |
-| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 |
-| Utilization at floorplan | 53% | 52.97% (57.88% with the tree, repair and ECO cells) | own utilization script, ECO database of run 07 |
-| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 07 stitch stage |
-| Scan shift, four-state reset, netlist BIST | pass | pass (8 chains, 1,298 shift cycles; 84 control bits known; 12 banks in 20,497 cycles) | own netlist scripts, ECO netlist of run 07 |
+| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.629 ns, TNS 0 | placement report, runs 07 and 08 (same placement) |
+| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -2.168 ns (slow corner, 393 endpoints), hold -0.071 ns (fast corner, 9 endpoints), recovery met | whole sign-off run, ECO database of run 08 |
+| Setup and hold before the ECO | >= 0 ns | setup -4.553 ns, hold -1.202 ns slow and -0.930 ns fast | final stage's own extraction, run 08 |
+| Global routing overflow | 0 | 0 | run 08 |
+| Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 08, routed and ECO databases |
+| Antennas | none over the ratio | 0 nets | whole sign-off run, ECO database of run 08 |
+| DRC and LVS of the GDS | clean | both pass (DRC: the kit's main deck) | whole sign-off run, ECO database of run 08 |
+| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.43 to 2.41 ns | run 08, clock tree stage |
+| Port skew on clk, slow corner | <= 0.5 ns | 1.366 ns | whole sign-off run, ECO database of run 08 |
+| Clock slew at typical | <= 150 ps | 177.5 ps on 2 of 9,101 pins | whole sign-off run, ECO database of run 08 |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, commit 6cce2bd |
+| Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit 6cce2bd |
+| Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | whole sign-off run of run 08 |
+| Mutants caught, draw over all modules | >= 85% | 86.7% (26 of 30) | whole sign-off run at commit 6fa0bcd, views of run 08 |
+| Mutants caught, control logic | >= 70% | 90% (18 of 20) | whole sign-off run at commit 6fa0bcd, views of run 08 |
+| Idle standard-cell power / full load | <= 15% | 10.93% (8.13 of 74.36 mW) | own power script, ECO netlist and SPEF of run 08 |
+| Quarter-load standard-cell power / full load | <= 45% | 47.94% (35.65 of 74.36 mW), a miss | own power script, as above |
+| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, ECO netlist of run 08 |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, run 08's clone |
+| Static IR drop at full-load power | <= 1.6% | 0.83% on VDD, 1.01% on VSS (static) | whole sign-off run, ECO database of run 08 |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 (same synthesis in run 08) |
+| Utilization at floorplan | 53% | 52.97% (58.24% with the tree, repair and ECO cells) | own utilization script, ECO database of run 08 |
+| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 08 |
+| Scan shift, four-state reset, netlist BIST | pass | pass (8 chains, 1,298 shift cycles; 84 control bits known; 12 banks in 20,497 cycles) | own netlist scripts, ECO netlist of run 08 |
 
 The power, gated-flop and netlist figures were measured on the ECO
-round's netlist of run 07 with the parasitics that the round extracted.
-The quarter-load ratio misses its limit because the clock tree above the
-gates toggles at any load (26.0 of 34.9 mW at quarter load is clock
-power), most of it in the delay buffers that balance the ungated root
+netlist of run 08 with the parasitics that its ECO stage extracted. The
+quarter-load ratio misses its limit because the clock tree above the
+gates toggles at any load (26.7 of 35.6 mW at quarter load is clock
+power), much of it in the delay buffers that balance the ungated root
 against the gated branches.
 
 ## Known weaknesses
