@@ -90,9 +90,10 @@ After the ECO, extracted       -1.376 ns         -0.092 ns
 
 The rounds added 2,439 and 123 cells and rerouted 4,909 and 435 nets,
 and the last antenna round left no net over the ratio. The second
-round started from -9.448 ns because the first round's reroute came out
-longer than its estimate: the legalization moved new cells by up to 266
-um from the places that repair had sized them for. On run 07's final
+round started from -9.448 ns, so the first round's reroute came out
+much longer than its estimate. The legalization moved new cells by up to
+266 um from the places that repair had sized them for, which is the
+likely cause, though the nets were not traced one by one. On run 07's final
 database the same two rounds (run with the ECO stage alone) ended at
 -0.599 ns.
 
@@ -122,7 +123,7 @@ Port skew on clk, slow corner        1.375 ns       1.366 ns
 Clock slew, typical corner           453 ps         177.5 ps
 Clock pins over 150 ps, typical      289            2
 Pins over the slew limit, slow       325            34
-Pins over the capacitance limit      220            92
+Capacitance pins over, slow          220            92
 Antenna nets                         2              0
 Mutants, draw over all modules       25 of 30       25 of 30
 ==================================== ============== ==============
