@@ -30,22 +30,6 @@ name = "shift"
 sdc  = ["flow/constraints/vcat_ddc_shift.sdc"]
 
 # ---------------------------------------------------------------
-# Test pins in the functional mode
-# ---------------------------------------------------------------
-
-# The scan ports stay on the south edge in every mode, where the
-# specification budgets the test pins at 4.4 ns like the other south pins
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 4.4]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 4.4]
-
-# ---------------------------------------------------------------
 # Layout decks
 # ---------------------------------------------------------------
 
