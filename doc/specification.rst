@@ -865,9 +865,10 @@ run at any load, and they make up over half of the quarter-load figure
 of 46% of the full-load count. Taken as a flip-flop ratio this is above
 the 45% power limit of section 1.2, so the quarter-load power run
 decides that target. The table counts the flip-flops of the design
-plan. The flat synthesis of the frozen RTL (section 10.4) maps 9,100
-flip-flops and 439 clock gates, of which 40 are the root gates of
+plan. The flat synthesis of the RTL at its freeze (section 10.4) maps
+9,100 flip-flops and 439 clock gates, of which 40 are the root gates of
 section 8.2 and the rest fine-grain gates on registers with an enable.
+The later change of section 10.4 adds 12 flip-flops without an enable.
 
 8.4 Memory selects
 ------------------
@@ -985,8 +986,9 @@ counts as capacity.
 10.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 4252923, the last commit that changed rtl/.
-Later changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 4252923. Later changes need a reason from a
+report, a review or a failing test, and the one made since is described
+at the end of this section.
 The outline below follows from that RTL and is fixed with it.
 
 The measured figures of the freeze are given below. They come from the
@@ -1012,6 +1014,22 @@ whole sites (0.48 um) and rows (3.78 um). STAGE_DEPTH stays at 2, since
 STAGE_DEPTH 1 removes only about 4,200 cells and halves the burst rate.
 The planned size of about 32,000 instances is corrected to the measured
 48,785 logic cells, which lie within the ceiling of 64,000.
+
+After the freeze, a known weakness was fixed by separating the
+provisioning mask to clk_bus from the provisioning that the units see. A
+change of a timeslot's group, or of its group's LCAS mode, takes the
+timeslot out of service for one clk cycle so that its state is cleared,
+and the mask to clk_bus used to drop its bit in that cycle too. The drop
+is shorter than a clk_bus cycle, so the bus side caught it in some
+phases and missed it in others. When it was caught and every provisioned
+timeslot dropped with it, the bus-side gate closed and the timeslot
+counter waited for the next bus_c1, so the rest of the frame was lost.
+ddc_clock_ctrl now has two registers per timeslot. ts_active, the mask
+to clk_bus, follows the provisioned bit and BIST alone, and ts_service
+carries the one-cycle drop to the units on clk. The change adds 12
+flip-flops on the ungated root and no clock gate. The synchronizer and
+the register that it samples keep their names. Flat synthesis with yosys
+maps 9,112 flip-flops instead of 9,100, with the same 40 root gates.
 
 11 Clocking and Timing Budgets
 ==============================

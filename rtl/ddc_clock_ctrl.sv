@@ -19,8 +19,9 @@ module ddc_clock_ctrl (
   input  logic        read_busy,
   input  logic        mst_all_fail,
 
-  // timeslots taking part, provisioning as the units see it, gated clocks
+  // provisioning mask to clk_bus, provisioning as the units see it, gated clocks
   output logic [11:0] ts_active,
+  output logic [11:0] ts_service,
   output logic [35:0] ts_group,
   output logic [5:0]  group_lcas,
   output logic [11:0] ts_lcas,
@@ -35,12 +36,15 @@ module ddc_clock_ctrl (
   // Provisioning seen by the units
   // ==========================================================================
 
-  // A change of group or of the group's LCAS mode drops the timeslot for one
-  // cycle, which clears its state as an unprovisioning would. A timeslot
-  // provisioned during BIST starts when the run ends. The units see the
-  // registered group and mode, which change in the cycle that the timeslot
-  // drops, and ts_active comes from a flop because it also feeds the bus
-  // side synchronizer.
+  // A change of group or of the group's LCAS mode takes the timeslot out of
+  // service for one cycle, which clears its state as an unprovisioning would.
+  // A timeslot provisioned during BIST starts when the run ends. The units
+  // see the registered group and mode, which change in the cycle that the
+  // timeslot leaves service.
+  //
+  // The bus side takes its own mask (ts_active), which follows provisioning
+  // and BIST alone, because a one-cycle drop is shorter than a clk_bus cycle
+  // and its synchronizer would catch it in some phases only.
   logic [2:0] group_seen [12];
   logic [5:0] lcas_seen;
   logic       any_active;
@@ -49,6 +53,7 @@ module ddc_clock_ctrl (
     if (!rst_n) begin
       lcas_seen  <= '0;
       ts_active  <= '0;
+      ts_service <= '0;
       ts_lcas    <= '0;
       any_active  <= 1'b0;
       view_change <= 1'b0;
@@ -56,15 +61,16 @@ module ddc_clock_ctrl (
         group_seen[t] <= '0;
     end else begin
       lcas_seen  <= cfg_grp_lcas;
-      any_active  <= |ts_active;
+      any_active  <= |ts_service;
       // Any timeslot leaving or entering service, for the scheduler
-      view_change <= (cfg_ts_enable != ts_active) | (cfg_grp_lcas != lcas_seen) | (cfg_ts_group != ts_group);
+      view_change <= (cfg_ts_enable != ts_service) | (cfg_grp_lcas != lcas_seen) | (cfg_ts_group != ts_group);
       for (int t = 0; t < 12; t++) begin
         logic [2:0] group;
         logic       mode_kept;
         group         = cfg_ts_group[3*t +: 3];
         mode_kept     = (group >= 3'd6) || (cfg_grp_lcas[group] == lcas_seen[group]);
-        ts_active[t]  <= cfg_ts_enable[t] & ~bist_active & (group == group_seen[t]) & mode_kept;
+        ts_active[t]  <= cfg_ts_enable[t] & ~bist_active;
+        ts_service[t] <= cfg_ts_enable[t] & ~bist_active & (group == group_seen[t]) & mode_kept;
         group_seen[t] <= group;
         // A timeslot outside groups 0 to 5 is monitored as an LCAS member
         ts_lcas[t]    <= (group >= 3'd6) || cfg_grp_lcas[group];
@@ -97,7 +103,7 @@ module ddc_clock_ctrl (
       shared_enable   <= 1'b0;
       shared_hold     <= 1'b0;
     end else begin
-      timeslot_enable <= cfg_ts_enable | ts_active | {12{bist_active}};
+      timeslot_enable <= cfg_ts_enable | ts_service | {12{bist_active}};
       bank_enable     <= bank_want | bank_busy | {12{bist_active}};
       // Activity that keeps the shared gate open is gathered from across the
       // block a cycle ahead. It only holds the gate, which provisioning opens.

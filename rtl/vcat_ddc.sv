@@ -141,6 +141,7 @@ module vcat_ddc #(
   // ==========================================================================
 
   logic [11:0] ts_active;
+  logic [11:0] ts_service;
   logic [35:0] ts_group;
   logic [5:0]  group_lcas;
   logic [11:0] ts_lcas;
@@ -168,6 +169,7 @@ module vcat_ddc #(
     .read_busy     (reassembly_busy | output_busy),
     .mst_all_fail  (mst_all_fail),
     .ts_active     (ts_active),
+    .ts_service    (ts_service),
     .ts_group      (ts_group),
     .group_lcas    (group_lcas),
     .ts_lcas       (ts_lcas),
@@ -232,7 +234,7 @@ module vcat_ddc #(
     .clk              (shared_clk),
     .timeslot_clk     (timeslot_clk),
     .rst_n            (rst_core_n),
-    .ts_active        (ts_active),
+    .ts_active        (ts_service),
     .write_allow      (write_allow),
     .bus_reset        (bus_reset_seen),
     .in_valid         (fifo_valid),
@@ -274,7 +276,7 @@ module vcat_ddc #(
     .clk             (shared_clk),
     .timeslot_clk    (timeslot_clk),
     .rst_n           (rst_core_n),
-    .ts_active       (ts_active),
+    .ts_active       (ts_service),
     .ts_group        (ts_group),
     .group_lcas      (group_lcas),
     .ts_lcas         (ts_lcas),
@@ -321,7 +323,7 @@ module vcat_ddc #(
     .rst_n            (rst_core_n),
     .ts_group         (ts_group),
     .ts_lcas          (ts_lcas),
-    .ts_active        (ts_active),
+    .ts_active        (ts_service),
     .counted_base     (counted_base),
     .sq_known         (sq_known),
     .locked           (ts_locked),
