@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::flow_scripts wire_rc.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -36,21 +36,16 @@ set repair_limits {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set spef_files {}
   if {$round == 1} {
-    foreach corner {slow fast} {
-      set name ECO_SPEF_[string toupper $corner]
-      if {[info exists ::env($name)] && $::env($name) ne ""} {
-        lappend spef_files $corner $::env($name)
-      }
-    }
+    lappend spef_files $::env(ECO_SPEF)
   } else {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set round_spef [file join $::env(FLOW_RESULTS) 7_eco_round$round.spef]
     write_spef $round_spef
-    set spef_files [list slow $round_spef fast $round_spef]
+    set spef_files [list $round_spef]
   }
   estimate_parasitics -placement
-  foreach {corner spef} $spef_files {
-    read_spef -corner $corner $spef
+  foreach spef $spef_files {
+    read_spef_corners $spef
   }
   report_stage_slack "Round $round, before repair"
 
@@ -152,6 +147,5 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file join $eco_dir vc
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
-read_spef -corner slow [file join $::env(FLOW_RESULTS) 7_eco.spef]
-read_spef -corner fast [file join $::env(FLOW_RESULTS) 7_eco.spef]
+read_spef_corners [file join $::env(FLOW_RESULTS) 7_eco.spef]
 report_stage_slack "After the ECO, extracted"

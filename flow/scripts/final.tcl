@@ -43,8 +43,7 @@ write_spef [file join $::env(FLOW_RESULTS) 6_final.spef]
 # The extraction fills no analysis corner by itself: without these reads
 # the slow corner had no wire load at all (run 05, +0.063 ns against
 # sign-off's -6.373 ns)
-read_spef -corner slow [file join $::env(FLOW_RESULTS) 6_final.spef]
-read_spef -corner fast [file join $::env(FLOW_RESULTS) 6_final.spef]
+read_spef_corners [file join $::env(FLOW_RESULTS) 6_final.spef]
 report_stage_slack "Final, extracted"
 
 set cells 0

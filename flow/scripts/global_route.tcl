@@ -74,6 +74,18 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 route_changes
 report_stage_slack "After electrical repair"
+
+# ---------------------------------------------------------------
+# Timing repair with global-route parasitics
+# ---------------------------------------------------------------
+
+# With the fitted wire values the global-route estimate follows sign-off's
+# extraction on average, so setup and hold are repaired here, before the
+# router fixes the wires
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+route_changes
+report_stage_slack "After timing repair"
 puts "Overflow after repair: [overflow_places [file join $::env(FLOW_REPORTS) 5_1_congestion_incremental.rpt]] places"
 
 # ---------------------------------------------------------------

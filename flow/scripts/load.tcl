@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(FLOW_THREADS)
+set ::flow_scripts [file dirname [file normalize [info script]]]
 
 # ---------------------------------------------------------------
 # Corners
@@ -31,7 +32,36 @@ proc load_stage {name} {
   set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join $::flow_scripts wire_rc.tcl]
+}
+
+# Sign-off times the slow corner with the extraction's capacitance scaled
+# by 1.12 and the fast corner with 0.88, through the SPEF's unit line. A
+# flow stage that reads the extraction unscaled timed setup with 12% less
+# wire load than sign-off (run 08), so each corner gets a scaled copy.
+proc read_spef_corners {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set source [open $spef]
+    set target [open $scaled w]
+    fconfigure $source -translation binary -buffersize 1048576
+    fconfigure $target -translation binary -buffersize 1048576
+    set header 1
+    while {$header && [gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $target $line
+    }
+    if {$header} {
+      error "no C_UNIT line in $spef"
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc save_stage {name} {
