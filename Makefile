@@ -37,11 +37,14 @@ test ci:
 # Every result from the RTL to the GDS, the sign-off command on it, and
 # the project's own netlist, scan, reset, BIST and power scripts, which
 # run beside the command and whatever its verdict, each whatever the
-# others' verdicts. Either failing fails the target. The scripts' output
-# follows the command's.
+# others' verdicts. The hand-off timing check then compares a plain
+# OpenSTA session on the hand-off views with the command's figures. Any
+# of them failing fails the target. The scripts' output follows the
+# command's.
 signoff: handoff
 	$(MAKE) -k --no-print-directory netlist-checks power-checks unprovisioned-selects > build/own_checks.log 2>&1 & own=$$!; \
 	  $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
+	  $(MAKE) --no-print-directory handoff-check SIGNOFF_TIMING=build/signoff/vcat_ddc/timing >> build/own_checks.log 2>&1 || status=1; \
 	  wait $$own || status=1; \
 	  cat build/own_checks.log; \
 	  exit $$status

@@ -6,11 +6,17 @@ vcat_ddc Integration Notes
 =======
 
 vcat_ddc is handed over as one hard block in IHP SG13G2, placed four
-times on the grooming chip, once for each line-side STS-12 port. Its
-outline, regions and timing budgets are given in sections 10 and 11 of
-the vcat_ddc Specification, and its ports and registers in the vcat_ddc
-Interface document. The block uses every routing layer up to TopMetal2,
-so chip routes go around it.
+times on the grooming chip, once for each line-side STS-12 port. Each
+instance is 3464.16 x 2328.48 um (8.066 mm2), so the four take
+32.26 mm2. Its regions and timing budgets are given in sections 10 and 11
+of the vcat_ddc Specification, and its ports and registers in the
+vcat_ddc Interface document. The instances share no signal, so each is
+integrated alone, with its own clocks, resets, AHB slave port and test
+pins.
+
+Figures below that come from the implementation are those of run 08
+(the whole build from a clean checkout and the sign-off run of its ECO
+views), which is not signed off. They are refreshed from the release run.
 
 2 Clocks
 ========
@@ -22,26 +28,70 @@ and lcas_rs_ack must be on the same clock tree. clk_bus is the 77.76 MHz
 clock of the pointer processor and is asynchronous to clk. The chip
 constraints must declare the two clocks asynchronous, and every crossing
 between them is inside the block. No port is on a divided or generated
-clock. The insertion delay of each clock is given by the Liberty view.
+clock. In the shift mode both clock ports carry the one 25 MHz shift
+clock of the tester.
 
-In the shift mode both clock ports carry the 25 MHz shift clock.
+The clocks and their uncertainty are given below, as in section 7.1 of
+the Specification.
+
+======== ============ ========== ============ ============ ==========
+Clock    Func period  Frequency  Shift period Setup        Hold
+                                              uncertainty  uncertainty
+======== ============ ========== ============ ============ ==========
+clk      9.708 ns     103.0 MHz  40.0 ns      0.3 ns func, 0.05 ns
+                                              0.4 ns shift
+clk_bus  12.860 ns    77.76 MHz  40.0 ns      0.4 ns       0.05 ns
+======== ============ ========== ============ ============ ==========
+
+Every port budget counts from the clock edge at the block's registers,
+not at its clock pin. The chip tree must therefore reach the neighbouring
+chip registers at the block's insertion delay, or the difference is taken
+from the budget. The insertion delays of run 08 are given below, as the
+early and late arrival (5% OCV) at the register that stands nearest the
+mean arrival of its clock.
+
+======== ================== ================== ==================
+Clock    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
+======== ================== ================== ==================
+clk      4.908 to 5.425 ns  3.168 to 3.502 ns  2.190 to 2.421 ns
+clk_bus  1.833 to 2.026 ns  1.157 to 1.278 ns  0.771 to 0.852 ns
+======== ================== ================== ==================
+
+The registers on port paths spread around that mean (section 10).
 
 3 Resets
 ========
 
-rst_n is the HRESETn of the AHB fabric and must be released in step with
-clk, because the AHB slave and the register file leave reset on it
-directly. rst_bus_n may be asserted and released at any time, since it
-is synchronized inside. Either reset may be asserted alone or with the
-other, in any order. Each must be held low for the minimum length of
-section 7.2 of the Specification. After power-up both must be asserted
-before any traffic or register access.
+rst_n resets the clk domain and is the HRESETn of the AHB fabric.
+rst_bus_n resets the clk_bus domain. Both are asserted asynchronously.
+rst_n must be released in step with clk, within the north budget of
+5.3 ns after a rising edge, because the AHB slave and the register file
+leave reset on it directly. rst_bus_n may be released at any time, since
+it is synchronized inside. Either reset may be asserted alone or with
+the other, in any order, and after power-up both must be asserted before
+any traffic or register access.
 
-4 Pins
-======
+The minimum assertion of each reset, from section 7.2 of the
+Specification, is given below.
 
-The pins stand on the edges below, each interface on one edge. The
-counts follow from the port widths.
+=========== =============================== ========================
+Reset       Minimum length                  With the stated clocks
+=========== =============================== ========================
+rst_n       4 cycles of clk and of clk_bus  52 ns
+rst_bus_n   4 cycles of clk and of clk_bus  52 ns
+=========== =============================== ========================
+
+Both resets must be held at 1 for the whole of a scan shift.
+
+4 Pins and Port Budgets
+=======================
+
+4.1 Pin placement
+-----------------
+
+Each interface stands on one edge, as listed below. The north and south
+pins are on Metal2 and the west and east pins on Metal3, at the die
+edge.
 
 ====== =================================================== =====
 Edge   Ports                                               Pins
@@ -57,9 +107,45 @@ Total                                                      270
 
 The pointer processor sits beside the west edge and the GFP demapper
 beside the east edge. The AHB fabric is far, which is why the north
-budgets are the largest. The port budgets assume a driving sg13g2_buf_2
-and a 20 fF load, and the chip must keep its own delays to each pin
-within the remainder of the period.
+budgets are the largest.
+
+4.2 Budgets
+-----------
+
+The external delays that the chip may use are listed below, counted as
+in section 2. Every minimum delay is 0 ns. The block was timed with each
+input driven by sg13g2_buf_2 and each output loaded with 20 fF, so a
+chip driver must be at least as strong and a chip load at most as large.
+
+================= ======== ========= ============ ===============
+Ports             Edge     Direction Clock        Maximum delay
+================= ======== ========= ============ ===============
+bus_*             west     input     clk_bus      5.1 ns
+out_data,         east     output    clk          4.4 ns
+out_group,
+out_valid
+out_ready         east     input     clk          4.9 ns
+ahb_* inputs      north    input     clk          5.3 ns
+ahb_hrdata,       north    output    clk          5.3 ns
+ahb_hreadyout,
+ahb_hresp, irq
+lcas_*            south    output    clk          4.4 ns
+mbist_start       south    input     clk          4.4 ns
+mbist_done,       south    output    clk          4.4 ns
+mbist_fail
+scan_in, scan_out south    both      shift clock  4.4 ns
+================= ======== ========= ============ ===============
+
+scan_in[0] counts from clk_bus in the func mode, because chain 0 starts
+on clk_bus flops. In the shift mode the functional ports are bounded to
+one shift cycle (40 ns) without a hold check, since the tester neither
+drives nor samples them against the shift clock. scan_en and test_mode
+are static in each mode.
+
+In the hand-off SDC the same budgets appear as numbers with the
+insertion delay of section 2 added, for example an ahb_* input at the
+slow corner has 5.3 + 5.425 = 10.725 ns as its maximum and 4.908 ns as
+its minimum input delay.
 
 5 LCAS Return
 =============
@@ -74,19 +160,131 @@ a remove while an RS-Ack of the group is outstanding. The member
 protocol checked in section 12 of the Specification holds only under
 these two conditions.
 
-6 Scan and Test Pins
-====================
+6 Power
+=======
 
-The block has full scan in eight chains, from scan_in[n] to scan_out[n],
-balanced within 10%. For shift, scan_en and test_mode are set to 1 and
-both clock ports carry the 25 MHz shift clock. Every clock gate then
-opens and every reset synchronizer passes its reset pin through, so the
-resets are controllable from the pins. Where a chain changes clock
-domain, it has a lockup latch. In the func mode scan_en and test_mode
-must be held at 0.
+6.1 Supplies and taps
+---------------------
 
-7 Memory BIST
-=============
+The block has the supplies VDD and VSS, and the macros' VDDARRAY pins
+are strapped to VDD inside. Each rail is fed only from the chip ring,
+through six taps on TopMetal2, three on the north edge and three on the
+south edge. The chip ring must bring both rails to all six taps of every
+instance, and no tap is taken on the east or west edge. The taps of the
+run 08 abstract are given below, each 8 x 8 um, in um from the lower left
+corner of the block.
+
+====== ========================== ====================== ======================
+Rail   x ranges                   South edge y           North edge y
+====== ========================== ====================== ======================
+VDD    573.475 to 581.475,        5.46 to 13.46          2315.02 to 2323.02
+       1728.08 to 1736.08,
+       2882.685 to 2890.685
+VSS    as VDD                     15.46 to 23.46         2305.02 to 2313.02
+====== ========================== ====================== ======================
+
+6.2 IR drop share
+-----------------
+
+The block's share of the static IR drop is 2% of the supply per rail at
+1.25 times full-load power, measured from its taps, which is 1.6% at
+full-load power because the drop is linear in current. At the 1.2 V
+nominal supply that is 24 mV at 1.25 times full load. The drops of the
+levels add, so the chip grid from the pads to the taps of each instance
+must be held to the chip's total budget less this share. In run 08 the
+block's static drop at full-load power was 0.83% on VDD and 1.01% on VSS.
+
+6.3 Power figures
+-----------------
+
+The standard-cell power of one instance at the typical corner in the
+three workloads of section 8.1 of the Specification is given below. The
+figures of run 08 come from the ECO netlist with its extracted
+parasitics and leave the macros out.
+
+============ ===================== ===============
+Workload     Standard-cell power   Of full load
+============ ===================== ===============
+Full load    74.36 mW              100%
+Idle         8.13 mW               10.93%
+Quarter load 35.65 mW              47.94%
+============ ===================== ===============
+
+Idle means nothing provisioned with both clocks running, which is the
+standby case of an unprovisioned port. Four instances at full load draw
+about 297 mW of standard-cell power.
+
+7 Placement, Halo and Layers
+============================
+
+The block is placed unrotated (R0), as its budgets and neighbours
+assume. A rotation by 90 degrees would put the supply taps on edges that
+the chip ring does not feed. The outline holds
+a 25.44 um margin on the west and east and 26.46 um on the south and
+north between the core and the die edge, which carries the block's own
+ring and its pins. No chip halo beyond the kit's spacing rules is
+needed, but the pins must be reached from outside the outline on their
+own layer, so a routing channel must be left along each pin edge.
+
+The use of each layer by the block is given below.
+
+============ ======================================= ====================
+Layer        Use inside the block                    Chip use over it
+============ ======================================= ====================
+Metal1       standard-cell rails and signals         none
+Metal2       signals, north and south pins           none
+Metal3       signals, west and east pins             none
+Metal4       signals (macros block most of it)       none
+Metal5       signals and grid straps over the macros none
+TopMetal1    vertical grid                           none
+TopMetal2    horizontal grid, ring edges and taps    none
+============ ======================================= ====================
+
+The abstract obstructs every layer over the whole outline, so no chip
+route or chip grid strap may cross an instance.
+
+8 Test
+======
+
+8.1 Modes
+---------
+
+The modes and the values that the chip must hold on the test pins are
+given below.
+
+====== ======= ========= ===== ========= ====================================
+Mode   scan_en test_mode rst_n rst_bus_n Clocks
+====== ======= ========= ===== ========= ====================================
+func   0       0         any   any       clk 103 MHz, clk_bus 77.76 MHz
+shift  1       1         1     1         25 MHz shift clock on both ports
+====== ======= ========= ===== ========= ====================================
+
+In shift every clock gate is open through its SCE pin and every reset
+synchronizer passes its reset pin straight through. No capture mode is
+constrained.
+
+8.2 Scan chains
+---------------
+
+The block has full scan in eight chains, from scan_in[n] to scan_out[n].
+The chains of run 08 are given below. Their order, flop by flop, is in
+the hand-off file vcat_ddc_scan_chains.txt.
+
+======= ======== ==============================================
+Chains  Flops    Notes
+======= ======== ==============================================
+0       1,137    one lockup latch (scan_lockup_0) after flop
+                 284, where the chain passes from clk_bus to
+                 clk
+1 to 7  1,137 or on clk alone, no lockup latch
+        1,138
+Total   9,100
+======= ======== ==============================================
+
+A load takes 1,138 shift cycles, about 46 us at 25 MHz.
+
+8.3 Memory BIST
+---------------
 
 The BIST tests all twelve banks at once with March C- and two
 backgrounds, and its length is given in section 9.2 of the
@@ -95,52 +293,116 @@ register write, and only while no timeslot of the block is provisioned,
 so it belongs to bring-up or to a port taken out of service. A start
 while a timeslot is provisioned is refused and flagged. mbist_done
 rises at the end, and mbist_fail and the BIST_FAIL_BANK register give
-the result. All twelve macros are active
-together during a run. The hand-off includes a simulation of the BIST on
-the final netlist with all banks at once.
-
-8 Power
-=======
-
-The block has the supplies VDD and VSS, and the macros' VDDARRAY pins
-are strapped to the block grid. Each rail is fed only from the chip ring
-through six taps on TopMetal2, three on the north edge and three on the
-south edge of the block's ring. The chip ring must bring both rails to
-all six points of every instance. No tap is taken on the east or west
-edge.
-
-The static IR drop of the block is limited to 2% of the supply per rail
-at 1.25 times full-load power, which is 1.6% at full-load power because
-the drop is linear in current. At the 1.2 V nominal supply that is 24 mV
-at 1.25 times full load. This is the block's share, measured from its
-taps. The drops of the levels add, so the chip grid between the pads and
-the taps must be held to the chip's total budget less the block's share.
-
-Power figures are handed over for the three workloads of section 8.1 of
-the Specification (full, idle and quarter load). Idle means nothing
-provisioned with both clocks running, which is the standby case of an
-unprovisioned port.
+the result. All twelve macros are active together during a run. The
+hand-off includes a simulation of the BIST on the final netlist with all
+banks at once.
 
 9 Hand-off Views
 ================
 
-The views listed below are built by the repository's Makefile from a
-clean checkout.
+9.1 Views
+---------
 
-============================== ============================================
-View                           Content
-============================== ============================================
-GDS                            layout of the block
-LEF                            abstract with pins, obstructions and the
-                               supply taps
-Liberty                        timing model at slow_1p08V_125C and at
-                               fast_1p32V_m40C, one file per corner
-Netlist                        final gate-level netlist with scan
-SPEF                           extracted parasitics for each corner
-SDC                            constraints for the func and shift modes
-Routed database                the routed block
-Power figures                  standard-cell power for full, idle and
-                               quarter load
-IR report                      static drop per rail at full-load power
-BIST simulation                March C- on the final netlist, all banks
-============================== ============================================
+The views below are built by make from a clean checkout, from the routed
+database of the ECO stage. The corners are slow_1p08V_125C with maximum
+RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC.
+The macro's fast Liberty is characterized at -55 C and is used with the
+cells' -40 C view.
+
+=============================== ============================================
+File                            Content and how it is made
+=============================== ============================================
+vcat_ddc.gds                    layout, streamed from the ECO stage's DEF
+                                with KLayout
+vcat_ddc.lef                    abstract with pins, taps and an obstruction
+                                on every layer (OpenROAD
+                                write_abstract_lef)
+vcat_ddc.v                      netlist without supply pins, fill cells
+                                left out (write_verilog)
+vcat_ddc_pg.v                   netlist with VDD and VSS on every cell and
+                                macro, fill cells left out (write_verilog
+                                -include_pwr_gnd)
+vcat_ddc_slow.lib,              timing models of the func mode at the slow
+vcat_ddc_fast.lib               and fast corners, timed with that corner's
+                                SPEF (write_timing_model)
+vcat_ddc_slow.spef,             parasitics of each corner, see section 9.2
+vcat_ddc_typ.spef,
+vcat_ddc_fast.spef
+vcat_ddc_func_slow.sdc and      constraints of each mode and corner, see
+five more, MODE_CORNER          section 9.3
+vcat_ddc_scan_chains.txt        scan chain order, traced from scan_in to
+                                scan_out in the routed database
+=============================== ============================================
+
+The routed database, the power figures of section 6.3, the IR report and
+the BIST simulation on the final netlist are handed over beside these
+files.
+
+9.2 Parasitic corners
+---------------------
+
+The parasitics are extracted once, by OpenRCX in the ECO stage with the
+kit's pattern rules, which the flow platform carries too. Sign-off times the slow corner at maximum RC and
+the fast corner at minimum RC, which for this kit it takes as the
+nominal extraction with every capacitance 12% higher or lower and the
+resistance unchanged. The SPEF of each corner carries that factor in its
+capacitance unit (1.12, 1 and 0.88 PF), so its values are those of the
+one extraction. The kit also holds separate minimum, nominal and maximum
+rule sets for OpenRCX, which vary resistance by about 23% and
+capacitance by about 11%, but these are not used, so that the views
+match the sign-off timing.
+
+9.3 Constraints
+---------------
+
+The flow's constraints count the port budgets from the mean clock
+arrival by a procedure that runs in the timer. The hand-off SDC is
+written from the routed database after that procedure has run, with each
+budget resolved to a number at the corner, as in section 4.2. It depends
+on no script, procedure or environment variable, so one file is given
+for each mode and corner. Clock uncertainty, 5% early and late derates on
+cells and nets, case analysis, drivers, loads and every path exception
+are in the file. Sign-off also times recovery, removal and clock gating
+checks, which are switched on in the timer, not in the SDC.
+
+A plain OpenSTA session that reads only the netlist, the corner's SPEF,
+the kit's and the macro's Liberty of the corner and the SDC reproduces
+the sign-off figures. make handoff-check compares them, and fails on a
+difference of more than 5 ps. On the views of run 08 every figure
+matched to within 0.1 ps. These figures are given below, as worst setup
+and hold slack of each mode and corner.
+
+====== ================ ============ ===========
+Mode   Corner           Setup        Hold
+====== ================ ============ ===========
+func   slow_1p08V_125C  -2.167 ns    0.054 ns
+func   typ_1p20V_25C    1.888 ns     0.007 ns
+func   fast_1p32V_m40C  2.651 ns     -0.071 ns
+shift  slow_1p08V_125C  19.267 ns    0.144 ns
+shift  typ_1p20V_25C    19.406 ns    0.092 ns
+shift  fast_1p32V_m40C  19.460 ns    -0.065 ns
+====== ================ ============ ===========
+
+10 Known Limitations
+====================
+
+The limitations below apply to the views of run 08.
+
+* The block is not signed off. Setup fails by 2.167 ns in func at the
+  slow corner and hold by 0.071 ns in func and 0.065 ns in shift at the
+  fast corner, as in section 9.3.
+* The registers on clk port paths spread 1.366 ns around the mean
+  arrival at the slow corner, against the 0.5 ns that sign-off allows.
+  The views time each port path with its own register's arrival, but a
+  chip model that takes one insertion delay for the whole block is off
+  by up to that spread.
+* The hand-off SDC and the insertion delays of section 2 belong to this
+  layout and change with every new routing.
+* The Liberty views model the func mode only, and there is no typical
+  view.
+* The power figures leave out the macros, and the quarter-load ratio
+  misses its 45% limit.
+* Timing analysis of the views reports 655 drivers without parasitics.
+  They are the outputs of the clock tree's load cells, 192 other cell
+  outputs without a load and nine AHB inputs that reach no cell.
+  The figures of section 9.3 match sign-off with them.

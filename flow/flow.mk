@@ -13,7 +13,7 @@ FLOW_LOGS            = $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/vcat_ddc/base
 export PLATFORM_DIR
 
 OPENROAD     = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
-STAGE_COMMON = flow/scripts/load.tcl $(SDC_FILE)
+STAGE_COMMON = flow/scripts/load.tcl flow/scripts/wire_rc.tcl $(SDC_FILE)
 
 # One OpenROAD session a stage, each writing its database and log. The
 # stages time the functional mode. The clock tree stage also repairs hold
@@ -137,33 +137,122 @@ final: $(FLOW_FINAL)/vcat_ddc.gds
 export FLOW_SIGNED      = $(FLOW_ECO)
 export FLOW_SIGNED_SPEF = $(FLOW_RESULTS)/7_eco.spef
 
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
-HANDOFF_VIEWS = $(HANDOFF_DIR)/vcat_ddc.gds $(HANDOFF_DIR)/vcat_ddc.v $(HANDOFF_DIR)/vcat_ddc.lef \
-                $(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc_fast.lib \
-                $(HANDOFF_DIR)/vcat_ddc_func.sdc $(HANDOFF_DIR)/vcat_ddc_shift.sdc
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = slow fast typ
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/vcat_ddc.gds $(HANDOFF_DIR)/vcat_ddc.lef \
+                  $(HANDOFF_DIR)/vcat_ddc.v $(HANDOFF_DIR)/vcat_ddc_pg.v $(HANDOFF_DIR)/vcat_ddc_scan_chains.txt \
+                  $(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc_fast.lib \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vcat_ddc_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vcat_ddc_$(mode)_$(corner).sdc))
 
 $(HANDOFF_DIR)/vcat_ddc.gds: $(FLOW_SIGNED)/vcat_ddc.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# Netlists
 $(HANDOFF_DIR)/vcat_ddc.v: $(FLOW_SIGNED)/vcat_ddc.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_SIGNED)/vcat_ddc.v $@
 
-$(HANDOFF_DIR)/vcat_ddc_%.sdc: flow/constraints/vcat_ddc_%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/vcat_ddc_pg.v: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/handoff_netlist.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/8_handoff_netlist.log flow/scripts/handoff_netlist.tcl
 
-$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+$(HANDOFF_DIR)/vcat_ddc_scan_chains.txt: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/handoff_scan.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/8_handoff_scan.log flow/scripts/handoff_scan.tcl
+
+# Parasitics by corner. Sign-off times the slow corner at maximum and the
+# fast corner at minimum RC, which for this kit is the nominal extraction
+# with every capacitance 12% up or down and resistance unchanged. The
+# SPEF's capacitance unit carries that factor, so the values stay those of
+# the ECO stage's own extraction.
+HANDOFF_CAP_slow = 1.12
+HANDOFF_CAP_fast = 0.88
+HANDOFF_CAP_typ  = 1
+
+$(HANDOFF_DIR)/vcat_ddc_%.spef: $(FLOW_SIGNED_SPEF)
+	@mkdir -p $(HANDOFF_DIR)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_CAP_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(HANDOFF_CAP_$*) PF$$' $@
+
+# Constraints by mode and corner, with the port budgets as numbers
+HANDOFF_SDC_DIR ?= flow/constraints
+
+define handoff_sdc
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$* HANDOFF_MODE_SDC=$(abspath $(HANDOFF_SDC_DIR))/vcat_ddc_$(1).sdc \
+	  $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_sdc_$(1)_$*.log flow/scripts/handoff_sdc.tcl
+endef
+
+$(HANDOFF_DIR)/vcat_ddc_func_%.sdc: $(HANDOFF_DIR)/vcat_ddc_%.spef $(HANDOFF_SDC_DIR)/vcat_ddc_func.sdc \
+                                    flow/scripts/handoff_sdc.tcl $(FLOW_SIGNED)/vcat_ddc.odb
+	$(call handoff_sdc,func)
+
+$(HANDOFF_DIR)/vcat_ddc_shift_%.sdc: $(HANDOFF_DIR)/vcat_ddc_%.spef $(HANDOFF_SDC_DIR)/vcat_ddc_shift.sdc \
+                                     flow/scripts/handoff_sdc.tcl $(FLOW_SIGNED)/vcat_ddc.odb
+	$(call handoff_sdc,shift)
+
+# Timing models and abstract
+$(HANDOFF_DIR)/vcat_ddc_slow.lib $(HANDOFF_DIR)/vcat_ddc.lef: $(FLOW_SIGNED)/vcat_ddc.odb $(HANDOFF_DIR)/vcat_ddc_slow.spef \
+                                                              flow/scripts/handoff_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=slow $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_slow.log flow/scripts/handoff_view.tcl
 
-$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/handoff_view.tcl
+$(HANDOFF_DIR)/vcat_ddc_fast.lib: $(FLOW_SIGNED)/vcat_ddc.odb $(HANDOFF_DIR)/vcat_ddc_fast.spef flow/scripts/handoff_view.tcl
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
 	HANDOFF_CORNER=fast $(OPENROAD) -log $(FLOW_LOGS)/8_handoff_fast.log flow/scripts/handoff_view.tcl
 
 handoff: $(HANDOFF_VIEWS)
+
+# ---------------------------------------------------------------
+# Hand-off timing against sign-off
+# ---------------------------------------------------------------
+
+# A plain OpenSTA session on the hand-off views alone must give the figures
+# that sign-off reported for the same layout, within HANDOFF_TOLERANCE_PS.
+# SIGNOFF_TIMING is the timing folder of that sign-off run.
+SIGNOFF_TIMING     ?= build/signoff/vcat_ddc/timing
+HANDOFF_CHECK_DIR  ?= $(HANDOFF_DIR)/check
+HANDOFF_TOLERANCE_PS = 5
+HANDOFF_STA         = sta -no_init -no_splash -exit -threads 1
+HANDOFF_LIBS_slow   = $(SLOW_LIB_FILES)
+HANDOFF_LIBS_fast   = $(FAST_LIB_FILES)
+HANDOFF_LIBS_typ    = $(TYP_LIB_FILES)
+HANDOFF_CHECKS      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+.PHONY: handoff-check $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+
+# A session that stops early leaves no table, which the summary counts as
+# a failure, so the sessions themselves never stop make
+define handoff_check
+handoff-check-$(1)_$(2): $(HANDOFF_DIR)/vcat_ddc.v $(HANDOFF_DIR)/vcat_ddc_$(2).spef $(HANDOFF_DIR)/vcat_ddc_$(1)_$(2).sdc \
+                         scripts/handoff/check_timing.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv
+	-@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY="$(HANDOFF_LIBS_$(2))" CHECK_NETLIST=$(HANDOFF_DIR)/vcat_ddc.v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/vcat_ddc_$(2).spef CHECK_SDC=$(HANDOFF_DIR)/vcat_ddc_$(1)_$(2).sdc \
+	  CHECK_SIGNOFF=$(abspath $(SIGNOFF_TIMING))/$(1) CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	  CHECK_TABLE=$(HANDOFF_CHECK_DIR)/$(1)_$(2).tsv \
+	  $(HANDOFF_STA) scripts/handoff/check_timing.tcl > $(HANDOFF_CHECK_DIR)/$(1)_$(2).log 2>&1
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check,$(mode),$(corner)))))
+
+handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+	@status=0; \
+	  printf '%-6s %-5s %-15s %10s %10s %8s  %s\n' mode corner figure hand-off sign-off "diff ps" verdict; \
+	  for check in $(HANDOFF_CHECKS); do \
+	    table=$(HANDOFF_CHECK_DIR)/$$check.tsv; \
+	    if test "$$(cat $$table 2>/dev/null | grep -c .)" -ne 4; then \
+	      echo "$$check: no figures, see $(HANDOFF_CHECK_DIR)/$$check.log"; status=1; continue; \
+	    fi; \
+	    awk -F'\t' '{ printf "%-6s %-5s %-15s %10s %10s %8s  %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7 }' $$table; \
+	    awk -F'\t' '$$7 != "ok" { exit 1 }' $$table || status=1; \
+	  done; \
+	  test $$status -eq 0 && echo "HANDOFF TIMING PASS" || { echo "HANDOFF TIMING FAIL"; exit 1; }
 
 
 # ---------------------------------------------------------------
@@ -174,10 +263,9 @@ handoff: $(HANDOFF_VIEWS)
 # the routed database, first against the parasitics that the final stage
 # extracted, then against those of the first round's routing. The stage
 # writes its own views, which FLOW_SIGNED names below.
-export ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
-export ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
+export ECO_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 
-$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl
+$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl $(STAGE_COMMON)
 	$(call stage,7_eco,eco)
 
 $(FLOW_ECO)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.odb

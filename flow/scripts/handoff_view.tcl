@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff_view.tcl : abstract, timing model and parasitics of one corner
+# handoff_view.tcl : abstract and timing model of one corner
 # ----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, a timing model takes the slow
@@ -12,17 +12,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db [file join $::env(FLOW_SIGNED) vcat_ddc.odb]
+read_spef [file join $handoff_dir vcat_ddc_$corner.spef]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# ---------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $handoff_dir vcat_ddc_$corner.spef]
 
 # ---------------------------------------------------------------
 # Timing model
