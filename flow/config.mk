@@ -91,13 +91,15 @@ export PLACE_SETUP_MARGIN = 0.2
 # Clock tree
 # ---------------------------------------------------------------
 
-# Liberty's fanout limit of 8 holds on the clock nets too
+# Liberty's fanout limit of 8 holds on the clock nets too. Tree buffers
+# stand 300 um apart, since at 100 um their delay made most of the
+# insertion delay.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 300
 
 # Buffers from a far clock gate to the centre of its loads, in um
-export CLOCK_REPEATER_DISTANCE = 200
+export CLOCK_REPEATER_DISTANCE = 300
 
 # Reach of a leaf clock buffer before its far loads get a buffer, in um
 export CLOCK_LEAF_REACH = 200
@@ -106,6 +108,9 @@ export CLOCK_LEAF_REACH = 200
 export SETUP_REPAIR_PASSES  = 50
 export SETUP_SLACK_MARGIN   = 0.3
 export HOLD_SLACK_MARGIN    = 0.1
+
+# Setup margin of the repair with global-route parasitics, in ns
+export ROUTE_SETUP_MARGIN   = 0.1
 
 # ECO on the routed database: two rounds, the second against the
 # extraction of the first. Electrical margin in percent, for the slow

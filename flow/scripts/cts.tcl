@@ -57,11 +57,15 @@ detailed_placement
 # Clock trees
 # ---------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the trees too, leaves and root alike
+# Liberty's fanout limit of 8 binds the trees too, leaves and root alike.
+# A leaf of eight flops needs no more than a buf_4, where the builder
+# chose buf_16 on its own, and dummy loads only add clock power.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
