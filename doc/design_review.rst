@@ -131,7 +131,15 @@ tree run must cover stays "planned" until such a run has a result.
      - Macro clock taken unbalanced from its gate with a 1.5 ns lead, and
        3,400 delay cells budgeted.
      - CTS run
-     - open: the tree of run 02 delayed eight macro gates, which lagged their registers by 2.8 to 3.4 ns
+     - met at the macro inputs, with the cell count open. With the
+       macro gates tapped off the root, the macro clocks lead their
+       registers by 1.71 to 2.68 ns at the slow corner and 0.70 to
+       1.05 ns at the fast corner (run 04), and by 1.43 to 2.41 ns at
+       the slow corner in run 08. Sign-off's timing group of run 08
+       finds the worst hold slack over the 2,616 macro input pins at
+       +0.187 ns at the slow corner and +0.109 ns at the fast corner.
+       No run counts the delay cells at macro inputs against the 3,400
+       budgeted
    * - R13
      - M
      - The floorplan closed only without a macro halo. With 40 um the
@@ -163,7 +171,14 @@ tree run must cover stays "planned" until such a run has a result.
        while every route from the centre band to a channel is vertical.
      - Clock and vertical routes in the gutters and side bands.
      - CTS run
-     - open: run 02 placed the gates at the clock root; global routing overflowed in the gutters
+     - open in part. From run 04 on the gutters are kept free of cells,
+       and global routing left 2 overflows (run 04), none after repair
+       (runs 05 and 06) and none at all (runs 07 and 08). Detailed
+       routing ended with no violation in runs 05 to 08. The picture of
+       run 07 shows the clock cells and their cones in the centre band.
+       No run reports on which layers and through which regions the
+       vertical clock routes run, so keeping them in the gutters and
+       side bands is not checked
    * - S1
      - S
      - A removed member that is the latest leaves the read limit too

@@ -30,6 +30,17 @@ name = "shift"
 sdc  = ["flow/constraints/vcat_ddc_shift.sdc"]
 
 # ---------------------------------------------------------------
+# Reset port
+# ---------------------------------------------------------------
+
+# rst_n is also the AHB HRESETn, which the far fabric releases in step
+# with clk, so it is held to the same budget as the other AHB inputs
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 5.3]
+
+# ---------------------------------------------------------------
 # Layout decks
 # ---------------------------------------------------------------
 
@@ -125,13 +136,15 @@ to     = ["u_bus_fifo.u_wr_reset_sync.*", "u_bus_fifo.u_rd_reset_sync.*"]
 modes  = ["func"]
 reason = "either domain's reset clears both FIFO pointers through a reset synchronizer on each side, so the FIFO is flushed (section 7.2 of the Specification)"
 
-# The register file is released by HRESETn without a synchronizer
+# The AHB slave and register file are released by HRESETn without a
+# synchronizer. The SDC times this release, so the entry only records
+# that the raw reset reaches them on purpose.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_regs.*"]
 modes  = ["func"]
-reason = "rst_n is also the AHB HRESETn, which the fabric releases in step with clk, so the AHB slave and register file take it directly, with the recovery bounded from the port in the SDC (section 7.2 of the Specification)"
+reason = "rst_n is also the AHB HRESETn, which the fabric releases in step with clk, so the AHB slave and register file take it directly, and their recovery and removal are timed against clk from the fabric's 5.3 ns AHB input budget (section 7.2 of the Specification)"
 
 # ---------------------------------------------------------------
 # Inserted scan

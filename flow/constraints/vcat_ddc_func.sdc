@@ -70,8 +70,10 @@ set_output_delay {*}$core_clock -min 0.0 $stream_outputs
 set_input_delay  {*}$core_clock -max 4.9 [get_ports out_ready]
 set_input_delay  {*}$core_clock -min 0.0 [get_ports out_ready]
 
-# North: AHB-Lite and interrupt to the fabric
-set fabric_inputs  [get_ports ahb_* -filter "direction == input"]
+# North: AHB-Lite, its HRESETn (rst_n) and interrupt to the fabric. The
+# fabric releases rst_n in step with clk, so the AHB slave and register
+# file take it directly and get recovery and removal checks from here.
+set fabric_inputs  [get_ports {ahb_* rst_n} -filter "direction == input"]
 set fabric_outputs [get_ports {ahb_* irq} -filter "direction == output"]
 set_input_delay  {*}$core_clock -max 5.3 $fabric_inputs
 set_input_delay  {*}$core_clock -min 0.0 $fabric_inputs
@@ -102,12 +104,22 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 # Resets
 # ---------------------------------------------------------------
 
-# Both resets are asserted asynchronously. HRESETn (rst_n) also releases
-# the AHB slave directly, in step with clk after the fabric's 5.3 ns, so
-# its paths get the rest of the cycle. The bus reset only reaches reset
-# synchronizers and gets the rest of a bus cycle after 5.1 ns.
-set_max_delay 4.408 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold                      -from [get_ports rst_n]
+# Core reset synchronizer flops
+set core_reset_sync [get_cells -quiet {u_core_reset_sync.meta* u_core_reset_sync.release_n*}]
+if {![llength $core_reset_sync]} {
+  error "no flop of u_core_reset_sync found"
+}
+
+# rst_n clears both stages of the synchronizer asynchronously. In the
+# cycle of the release the second stage samples the first stage's reset
+# value, so a release inside the removal window only moves the core's
+# release by one cycle. Its removal check is left out for that reason,
+# and its recovery stays timed from the fabric's budget above.
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
+
+# The bus reset reaches only reset synchronizers and the data input of
+# the core's bus-reset synchronizer, asynchronously to both clocks, so it
+# gets the rest of a bus cycle after 5.1 ns and no hold relation.
 set_max_delay 7.760 -ignore_clock_latency -from [get_ports rst_bus_n]
 set_false_path -hold                      -from [get_ports rst_bus_n]
 

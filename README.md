@@ -77,13 +77,17 @@ against the gated branches.
 
 The following are not caught by any check of the project:
 
-* The register file is released by rst_n (HRESETn) without a
-  synchronizer. The functional constraints bound its recovery from the
-  port by a maximum delay and cut removal, so removal is not timed, and
-  sign-off takes the crossing on its written reason without checking it.
-* A group or LCAS change drops a bit of the provisioning mask to clk_bus
-  for one clk cycle, shorter than a clk_bus cycle. The bus side then
-  keeps passing that timeslot's bytes. The testbench does not exercise it.
+* The AHB slave and register file are released by rst_n (HRESETn)
+  without a synchronizer. The functional constraints time their recovery
+  and removal against clk from the fabric's 5.3 ns budget, but sign-off
+  takes the raw reset into them on its written reason and does not check
+  that crossing. On the ECO database of run 08 with these constraints,
+  sign-off's timing group reads recovery slack of +1.188 ns at the slow
+  corner and +3.035 ns at the fast corner, and removal misses of
+  -0.315 ns (5 registers) and -0.348 ns (80 registers). Every miss is in
+  u_regs, mostly the AHB read data and read select registers, which are
+  clocked late against the mean arrival that the port budgets count
+  from, the same port skew that the clocks check reports.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
 * The lcas test's add of timeslot 0 catches a fault in the change logic
