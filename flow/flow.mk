@@ -87,6 +87,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.t
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
+# Insertion delay by clock, corner and branch, port register skew, clock
+# cells and clock power by branch: of the tree with placement parasitics,
+# and of the signed database with its extraction
+define clock_report
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	CLOCK_REPORT_DB=$(1) CLOCK_REPORT_SPEF=$(2) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/$(3).rpt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/$(3).log flow/scripts/report_clock_tree.tcl
+endef
+
+.PHONY: clock-report clock-report-signed
+
+clock-report: $(FLOW_RESULTS)/4_cts.odb
+	$(call clock_report,$(FLOW_RESULTS)/4_cts.odb,,4_clock_tree)
+
+clock-report-signed: $(FLOW_SIGNED)/vcat_ddc.odb
+	$(call clock_report,$(FLOW_SIGNED)/vcat_ddc.odb,$(FLOW_SIGNED_SPEF),7_clock_tree)
+
 # ---------------------------------------------------------------
 # Routing and hand-off views
 # ---------------------------------------------------------------
