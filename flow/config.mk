@@ -104,6 +104,12 @@ export CLOCK_REPEATER_DISTANCE = 300
 # Reach of a leaf clock buffer before its far loads get a buffer, in um
 export CLOCK_LEAF_REACH = 200
 
+# Port registers further than this from their mean clock arrival, in ns,
+# are moved to earlier clock nets within the reach, in um, or delayed.
+# Sign-off allows 0.5 ns at every corner, and routing widens the spread.
+export PORT_SKEW_LIMIT = 0.3
+export PORT_SKEW_REACH = 300
+
 # Margins after the tree, for what routed parasitics take back
 export SETUP_REPAIR_PASSES  = 50
 export SETUP_SLACK_MARGIN   = 0.3
