@@ -43,7 +43,7 @@ POWER_RESULTS  = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/results/$(run).txt)
 # its status (the recipe shell may be one without pipefail)
 POWER_KEEP = > $(POWER_DIR)/$@.txt 2>&1; status=$$?; cat $(POWER_DIR)/$@.txt; exit $$status
 
-.PHONY: power-ratios gated-flops clocked-flops utilization power-checks
+.PHONY: power-ratios gated-flops clocked-flops utilization power-checks power-breakdown
 .SECONDARY: $(POWER_SAIFS) $(POWER_RESULTS)
 
 # ---------------------------------------------------------------
@@ -131,6 +131,15 @@ clocked-flops:
 	  POWER_IDLE_SAIF=$(POWER_SIM_DIR)/idle.saif POWER_IDLE_LOG=$(POWER_SIM_DIR)/idle.log \
 	  POWER_QUARTER_SAIF=$(POWER_SIM_DIR)/quarter.saif POWER_QUARTER_LOG=$(POWER_SIM_DIR)/quarter.log \
 	  $(POWER_OPENROAD) scripts/power/clocked_flops.tcl $(POWER_KEEP)
+
+# A report by unit and clock branch, outside power-checks
+power-breakdown:
+	$(POWER_SUBMAKE) $(POWER_SAIFS)
+	POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_SDC=$(POWER_SDC) \
+	  POWER_FULL_SAIF=$(POWER_SIM_DIR)/workload.saif POWER_FULL_LOG=$(POWER_SIM_DIR)/workload.log \
+	  POWER_IDLE_SAIF=$(POWER_SIM_DIR)/idle.saif POWER_IDLE_LOG=$(POWER_SIM_DIR)/idle.log \
+	  POWER_QUARTER_SAIF=$(POWER_SIM_DIR)/quarter.saif POWER_QUARTER_LOG=$(POWER_SIM_DIR)/quarter.log \
+	  $(POWER_OPENROAD) scripts/power/power_breakdown.tcl $(POWER_KEEP)
 
 utilization:
 	@mkdir -p $(POWER_DIR)
