@@ -65,3 +65,11 @@ Records:
 * ``08_clean_checkout_signoff.rst``: ``make signoff`` from a clean
   checkout, with leaf clock buffers and two ECO rounds, its whole
   sign-off run and the project's own scripts (picture ``08_route.png``).
+* ``09_parasitic_correlation.rst``: the flow's wire estimates against
+  sign-off's extraction on run 08's routed database, and the wire values
+  fitted to it (no layout was built).
+* ``10_power_breakdown.rst``: power of run 08's views by unit and clock
+  branch at the three workloads, and candidate enables (no layout was
+  built).
+* ``11_clock_tree_settings.rst``: tree settings and the port register
+  step judged at the tree stage on run 08's placement.
