@@ -1037,11 +1037,84 @@ maps 9,112 flip-flops instead of 9,100, with the same 40 root gates.
 11.1 Clock distribution
 -----------------------
 
-The clock root and the root gates stand in the centre band. The clock
-and every other vertical route run in the gutters and side bands, and
-the horizontal branches run on Metal5 over the macros. clk_bus only
-reaches the west band. Every port budget counts from the mean clock
-arrival at the registers.
+clk enters on the north edge (2493 um from the west edge of the die in
+run 08) and is brought to the clock root in the middle of the centre
+band, at about (1706, 1105) um in the core. The 25 root gates of section
+8.2 (timeslot, bank and shared) stand there in a block of six columns
+and five rows at a 36 um pitch, each with its enable flip-flop beside it
+on the east side, so that the gates and their enables sit on the same
+early clock. Only the root trunk from the pin to this block toggles when
+nothing is provisioned. The register gate and the BIST gate of section
+8.2 stand with their registers in the north and south bands, on the
+ungated tree. The twelve macro gates stand outside each bank's halo,
+opposite its clock pin (section 11.2). clk_bus reaches only the west
+band.
+
+The branches below the gates are placed by their loads, as listed
+below.
+
+=============== ================================ ==========================
+Branch          Loads                            Region
+=============== ================================ ==========================
+Timeslot (12)   H4 and member state of one       west band
+                timeslot, 142 flip-flops each
+Bank (12)       packer, writer, staging, lane    channel A or B beside the
+                select of one bank, about 342    bank
+                flip-flops each
+Shared          alignment, reassembly, H4 and    centre band, west band,
+                LCAS pipelines, crossbar tail,   east band and both
+                output, about 2,460 flip-flops   channels
+Ungated root    clock control, AHB interface,    centre, north, south and
+                FIFO read side, synchronizers,   west bands
+                register and BIST gates
+=============== ================================ ==========================
+
+Each gate's output is carried by a string of buf_16 repeaters, one every
+300 um, to the centre of its loads, and the tree builder makes an H-tree
+from there with buf_16 every 300 um and buf_4 leaf buffers of up to
+eight flip-flops within 50 um. A leaf net whose loads reach more than
+200 um from their buffer gets a buf_4 for each far group. At 100 um
+between buffers, as up to run 08, the buffers made most of a branch's
+delay (run 11). The routes are left to the router on Metal1 to Metal5,
+with no wider rule, so the long horizontal runs take Metal5 over the
+macros and the vertical ones Metal2 and Metal4 in the gutters and bands.
+No run has checked which layers the clock routes take.
+
+A path between two branches shares the clock only up to the root block,
+about 1.5 ns of the insertion delay at the slow corner. With 5% early
+and late derates, each nanosecond of unshared clock path on both sides
+costs 0.1 ns of setup. Holding that cost to 0.35 ns of the 9.4 ns left
+after uncertainty gives a mean insertion delay of at most
+1.5 + 0.35 / 0.1 = 5.0 ns at the slow corner, which scales to about
+2.1 ns at the fast corner (run 11 measured 5.35 and 2.15 ns). The clocks
+check of sign-off holds every register on a port path within 0.5 ns of
+their mean arrival at each corner, and every port budget of section 11.4
+counts from that mean. Routing widened this spread by about 0.9 ns in
+run 08, so the flow holds the port registers within 0.3 ns of their mean
+at the tree stage.
+
+The tree builder balances the branches itself, by strings of buf_16
+delay buffers on the ungated root and on the shorter branches (801 at
+the tree stage of run 11, against 912 in run 08). A port register later
+than 0.3 ns after the mean is then moved to an earlier net of its own
+branch, or to a tap buffer fed from one, and an early one is delayed by
+a string of buf_2 that it shares with the other early registers of its
+clock net (``flow/scripts/cts_ports.tcl``). The ungated registers thus
+reach the gated ones' latency through the builder's delay strings.
+Building the ungated root like a gated branch, with no delay string,
+remains open.
+
+Each workload may spend the clock power that the ratio targets of
+section 1.2 leave. With the logic power of run 08's views (19.3 mW at
+full load, 9.0 mW at quarter load and 0.7 mW at idle, clock excluded)
+and a clock power C at full load, the quarter-load clock power must stay
+under 0.45 C + 0.45 x 19.3 - 9.0 = 0.45 C - 0.3 mW, and the idle clock
+power under 0.15 C + 2.2 mW. At run 08's 55.1 mW, these are 24.5 mW at
+quarter load against the 26.7 mW measured, and 10.5 mW at idle against
+7.4 mW. A cut that is the same share of every workload's clock power
+does not close the quarter-load ratio, so the fixed part at quarter load
+(the two roots and the shared branch, 22.0 mW in run 10) must fall
+further than the rest.
 
 11.2 SRAM interface
 -------------------
