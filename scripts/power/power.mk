@@ -159,3 +159,20 @@ power-checks:
 	done; \
 	echo "power-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------
+# Static IR drop maps
+# ---------------------------------------------------------------
+
+# Worst drop per tile of each rail, from the sign-off run's per-pin
+# voltages, full red at the 1.6% limit. The die is the frozen outline.
+IR_DIR    ?= build/signoff/vcat_ddc/ir
+IR_SUPPLY  = 1.2
+IR_DIE     = 3464.16 2328.48
+
+.PHONY: ir-maps
+
+ir-maps:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power/ir_map.py $(IR_DIR)/VDD.voltage.csv $(POWER_DIR)/ir_vdd.png --supply $(IR_SUPPLY) --die $(IR_DIE) --scale 1.6
+	python3 scripts/power/ir_map.py $(IR_DIR)/VSS.voltage.csv $(POWER_DIR)/ir_vss.png --supply $(IR_SUPPLY) --ground --die $(IR_DIE) --scale 1.6
