@@ -243,7 +243,230 @@ tree run must cover stays "planned" until such a run has a result.
      - member protocol model, +test=lcas
      - model passes (member protocol); bench run passes at commit 14ab232
 
-2 Open Point
+2 Clock distribution review
+===========================
+
+Section 11.1 of the Specification, in its form at commit 027e668, was
+reviewed against the requirements and sections 1.2, 7, 8, 10 and 11 of
+the Specification, together with the clock tree section of
+``flow/config.mk`` and the scripts ``clock_cells.tcl``, ``cts.tcl``,
+``cts_ports.tcl``, ``cts_repair.tcl`` and ``report_clock_tree.tcl``.
+The figures come from the records of runs 07 to 11 and from the log of
+the global placement stage of run 12. The budgets were recomputed and
+concrete cases were worked through: the insertion-delay derivation, the
+enable check at a root gate and at a macro gate, the macro clock lead,
+port registers on the ungated root and on the shared branch at both
+corners, hold at the AHB inputs, and the clock power that the ratio
+targets leave to each workload. No flow was run for this review.
+Severity is as in section 1. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 30 15 14
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - S
+     - The insertion-delay budget counts only the derate cost (0.1 ns per
+       ns of unshared clock path, 0.35 ns at 5.0 ns) and no skew between
+       branches. Run 08's worst setup path runs from ts_active[8] on the
+       ungated root (clocked at 6.11 ns) to u_align.visit_eligible on the
+       shared branch (4.61 ns) and loses 1.5 ns to skew, four times the
+       derate allowance. Run 07's ECO stopped at -0.520 ns on the enable
+       of a fine-grain gate clocked at 4.26 ns from group_reading[3] at
+       4.98 ns. A tree that meets 5.0 ns can therefore still miss setup.
+     - Section 11.1 gives a limit on the spread of the branch means at
+       the slow corner, and on how far a gate's clock may lead its
+       enable's launch, and derives the insertion delay from the derate
+       and skew allowances together.
+     - branch table of report_clock_tree.tcl at the tree stage and on
+       extracted parasitics, sign-off slack (setup, gating)
+     - open
+   * - C2
+     - M
+     - The record of run 11 holds no 5.35 or 2.15 ns figure. Its port
+       registers average 5.40 ns with the platform's wire values, and
+       5.86 ns (slow) and 2.29 ns (fast) with the fitted values that
+       every stage now sources. At 5.86 ns the derate cost is
+       0.1 x (5.86 - 1.5) = 0.44 ns against 0.35 ns, so the budget is
+       missed, which the text does not say. 5.0 ns scaled by
+       2.15 / 5.35 is 2.0 ns, not 2.1 ns. report_clock_tree.tcl reads
+       derated arrivals (late at slow, early at fast) where the budget
+       is an underated delay.
+     - Quote a recorded figure with its run and wire values, compare it
+       underated with the budget, and state the miss or derive the
+       budget again.
+     - report_clock_tree.tcl on the next tree stage, all registers by
+       corner
+     - figures recorded in run 11 and the miss
+       stated in section 11.1; the budget is
+       not derived again
+   * - C3
+     - S
+     - Routing widened the port register spread by about 0.9 ns (run 08,
+       0.48 ns at the tree, 1.37 ns at sign-off), so the 0.3 ns target at
+       the tree stage leads to about 1.2 ns against the 0.5 ns limit. On
+       H's tree the port step reached only 0.413 ns at the slow corner
+       (0.223 ns fast) and cost 0.35 ns of setup (-2.591 to -2.938 ns).
+       Before the step the u_regs registers on the ungated root stood at
+       6.31 to 6.51 ns and the u_xbar_out registers on the shared branch
+       at 5.38 to 5.52 ns, 1.1 ns apart at the slow corner, with 0.45 ns
+       between all port registers at the fast corner (2.20 to 2.65 ns).
+     - Correct the spread after routing, with the port step or its
+       equivalent run on extracted parasitics in the ECO stage, and set
+       the tree-stage target from a measured widening. The port
+       registers of clk stand on branches of one make (depth and wire
+       share), so that routing moves them together.
+     - sign-off clocks check (port skew, slow and fast) on the ECO
+       database, report_clock_tree.tcl on the extracted SPEF
+     - open
+   * - C4
+     - M
+     - Sections 8.2 and 11.1 put the enable flip-flops on the gates'
+       early clock. In the flow they are leaves of the ungated root
+       behind the builder's string of buf_16 delay buffers (3.36 ns in
+       run 07), and the flip-flops of u_clock_ctrl are clocked at about
+       6.1 ns (ts_active[8] at 6.11 ns in run 08) against about 1.5 ns at
+       the gates. The enable check still holds, with about
+       9.708 + 1.5 - 0.3 - 6.11 - 0.45 = 4.3 ns before the latch setup
+       and derates, but the margin is about 4.6 ns less than the text
+       implies.
+     - Section 11.1 states the clock of the enable flip-flops and the
+       margin of the enable check that follows from it.
+     - sign-off slack (gating) at slow and fast
+     - text corrected in section 11.1; the
+       enable flip-flops stay on the ungated
+       root
+   * - C5
+     - S
+     - Building the ungated root without delay strings, which section
+       11.1 leaves open, fails two checks. The macro gates take the same
+       bank_enable as the bank gates but are tapped 1.6 to 2.6 ns later
+       (clock at 3.1 to 4.1 ns from run 08's leads of 1.43 to 2.41 ns).
+       With the enable flip-flop clocked at about 1.8 ns, bank_enable
+       reaches a macro gate at about 1.8 + 0.45 + 0.6 = 2.9 ns, a
+       gating hold miss of 0.2 to 1.2 ns at the slow corner, and the
+       macro gets its first and last edge one cycle before its bank
+       logic. The AHB
+       registers on the ungated root would be clocked at about 2.5 ns
+       against 5.4 to 5.5 ns for u_xbar_out, about 3 ns apart against
+       the 0.5 ns limit, which strings of buf_2 at 0.12 ns a stage do not
+       close.
+     - Before the ungated root is changed, each macro gate gets an
+       enable register of its own beside it, clocked from its tap, and
+       the AHB interface registers get a clock net of their own at the
+       gated latency. Otherwise the delay strings stay and their power
+       is counted in C6.
+     - sign-off slack (gating hold) on the macro gates and clocks check,
+       on a tree run with the ungated root changed
+     - open
+   * - C6
+     - S
+     - The structure of section 11.1 does not reach the quarter-load
+       target. H cuts the clock power of every gate alike (42.9 to
+       33.1 mW with every gate open, 23% less), which gives
+       (0.77 x 26.66 + 8.99) / (0.77 x 55.08 + 19.28) = 47.8% at quarter
+       load, against 45%. A cut of the fixed part alone must be about
+       4.0 mW (run 10, 3.97 mW), and removing every delay buffer of the
+       two roots and the shared branch saves only 3.35 mW at quarter
+       load (run 10). The 22.0 mW given as the fixed part includes 3.7 mW
+       of flip-flop clock pins, which the inequality counts as logic, so
+       the fixed clock power on its own basis is 18.3 mW.
+     - Section 11.1 names the cuts of the fixed part with their expected
+       power (tighter enables and per-member state under the timeslot
+       gates, as in run 10, and the delay strings of the roots) and the
+       ratio that follows, with clock and logic power on one basis.
+     - make power-ratios and the power breakdown on a netlist with the
+       changed enables and tree
+     - open
+   * - C7
+     - S
+     - Section 11.1 says that the tree builder balances the branches
+       itself. cts.tcl adds the gate chains (103 buffers on H's tree)
+       and the leaf buffers after clock_tree_synthesis, and nothing
+       balances again except the port step. A chain has one buf_16 per
+       300 um from the gate to the centre of its first-level buffers, at
+       0.1 to 0.12 ns each at the slow corner, so a gate 1,500 um from
+       its loads gains about 0.7 ns more than one beside them. The
+       chains go on every clock gate with a load beyond 150 um,
+       fine-grain gates included. The ungated registers, which get no
+       chain, come out the latest (run 08, ts_active[8] at 6.11 ns
+       against a port register mean of 5.79 ns, and run 11, u_regs at
+       6.31 to 6.51 ns against 5.86 ns).
+     - Insert the chains before the builder balances, or balance the
+       branch means again after the chains and leaf buffers, and state
+       in section 11.1 which step sets the balance.
+     - branch table of report_clock_tree.tcl before and after the
+       chain step
+     - open
+   * - C8
+     - M
+     - Hold at the AHB inputs has no budget. The minimum input delay is
+       0 ns from the mean arrival. A port register 0.36 ns after the mean
+       at the fast corner (run 11, H, before the port step, with u_regs
+       the latest group at the slow corner) needs about 0.45 ns of input
+       path, and pin to D in the north band is estimated at 0.1 to
+       0.2 ns. The delay cells that
+       hold repair adds cost about 2.5 times as much at the slow corner
+       (5.35 / 2.15), about 0.6 to 0.9 ns of the 4.11 ns inside, and up
+       to 1.4 ns with a register at the 0.5 ns limit.
+     - Section 11.4 gives the hold budget of the inputs, and the port
+       step also holds the AHB input registers at or before the mean at
+       the fast corner, which it does not measure now.
+     - sign-off hold at the fast corner on ahb_* paths, count of delay
+       cells on the AHB inputs
+     - open
+   * - C9
+     - M
+     - The hold margins of section 11.2 leave out the 5% derates. At the
+       slow corner they take about 0.31 ns (on 3.85 ns of register clock
+       and 2.35 ns of macro clock beyond the shared 1.5 ns) of the
+       0.79 ns. A lead of 1.5 ns at the slow corner is about 0.6 ns at
+       the fast corner (run 04, 0.70 against 1.71 ns), not 0.7 ns.
+       After about 0.12 ns of derates it exceeds 0.42 + 0.05 ns by about
+       0.01 ns, so the margin rests on clock to Q. Sign-off read +0.187
+       and +0.109 ns in run 08. No run records
+       the leads on H's tree, and cts.tcl hangs a macro gate on the clk
+       port net when no tap lies within 0.5 ns, an unbuffered wire from
+       the north edge.
+     - Section 11.2 gives the margins with derates and the lead at the
+       fast corner. cts.tcl stops when no tap is found, and the tree
+       report lists the leads at both corners.
+     - log of the next tree stage, sign-off hold at the macro inputs
+     - open
+   * - C10
+     - M
+     - Section 11.1 expects the vertical clock routes on Metal2 and
+       Metal4 in the gutters and bands, but only the layer range is set
+       (Metal1 to Metal5 for the clock in global_route.tcl). Metal4
+       crosses the banks between their strips (section 10.3) and the
+       global router counts it as capacity, so nothing keeps the clock
+       in the gutters, which was the fix of R16.
+     - Give the clock its layers or regions in the routing scripts, or
+       state in section 11.1 that it may cross the banks on Metal4.
+     - report of clock routes by layer and region on the routed
+       database
+     - open
+   * - C11
+     - M
+     - Section 11.1 places the root at about (1706, 1105) um in the core.
+       Run 08 and the global placement of run 12 log the root gates at
+       (1732.1, 1162.4) um on the die, which is (1706.6, 1135.9) um in
+       the core. The 1105 um is the middle of the planned band of
+       section 10.2. The root block has the 36 um pitch across only, and
+       two cell rows (7.56 um) between its rows. The text also says
+       that only the root trunk toggles at idle, while the clk root
+       draws 7.47 mW at idle and the delay buffers 2.4 mW (run 10).
+     - Correct the figures and the idle statement in section 11.1.
+     - run 12 placement log
+     - fixed in the text of section 11.1
+
+3 Open Point
 ============
 
 One point could not be shown as a fault. The testbench needs about 30 ms

@@ -813,7 +813,58 @@ to the registered enables. Its event pulses open it directly, because a
 registered copy would come a cycle after the event it must clock, so
 every event pulse must come straight from a flip-flop. On the bus side,
 the timeslot counter realigns at the first bus_c1 after the gate opens.
-Registers with an enable also get fine-grain gates in synthesis.
+
+Registers with an enable also get fine-grain gates in synthesis, which
+gates every group of at least four flip-flops that share one enable
+signal. Behind the shared gate, the registers that hold the state of one
+member or one group have enables of their own, formed from registered
+values, so that they are clocked only while their member or group is in
+use. They are listed below.
+
+=================== ================================ ==========================
+Unit                Registers                        Enable
+=================== ================================ ==========================
+ddc_reassembly      member_pair, due, apply_request, member in service, a
+                    occupancy, one set per member    change pending or due,
+                                                     staging entries held, or
+                                                     the member issued
+ddc_reassembly      group_members, one row per       a payload member in the
+                    group                            group, or the row not
+                                                     clear
+ddc_lcas_sink       payload_stage, payload,          member in service, a
+                    write_allow, packet_member,      packet of the member on
+                    packet_fresh, crc_error_event,   the packet bus, or one of
+                    one set per member               these registers set
+ddc_lcas_sink       acked_payload, acked_rank        in service, a snapshot of
+                                                     the group; out of
+                                                     service, a value to clear
+ddc_lcas_sink       mst_ok, group_count,             a member of the group in
+                    group_present, group_pending,    service or with its
+                    group_complete, group_differs,   payload flag or a change
+                    evaluated, one set per group     pending, or a register of
+                                                     the set not at rest
+ddc_align           visit stage (visit_position,     visited member in service
+                    lowest_last, highest_last and
+                    the visit flags)
+ddc_h4_extract      lom_event                        a bus reset, a loss of
+                                                     multiframe, or an event to
+                                                     clear
+ddc_xbar_out        word_event                       a word taken, or an event
+                                                     to clear
+=================== ================================ ==========================
+
+Outside its enable, each of these registers would load the value that it
+already holds, so the enable changes no value. A pipe of several stages,
+such as payload_stage to payload, therefore stays enabled after its
+member leaves service until its last stage is clear. There are three
+exceptions, each read only under a condition that loads it. member_pair
+is read only while its member has a change pending, and a change becomes
+pending only in service, when member_pair is loaded. group_differs is
+read only under group_present, which is loaded in the same cycles. The
+visit stage of ddc_align is read only under visit_active or
+visit_eligible, which are loaded in every cycle and are set only for a
+member in service. visit_slot, visit_active and visit_eligible therefore
+keep the shared clock.
 
 8.3 Clocked flip-flops
 -----------------------
@@ -868,7 +919,9 @@ decides that target. The table counts the flip-flops of the design
 plan. The flat synthesis of the RTL at its freeze (section 10.4) maps
 9,100 flip-flops and 439 clock gates, of which 40 are the root gates of
 section 8.2 and the rest fine-grain gates on registers with an enable.
-The later change of section 10.4 adds 12 flip-flops without an enable.
+The later changes of section 10.4 add 12 flip-flops without an enable,
+and 39 fine-grain gates for the enables of section 8.2, which leave 194
+flip-flops on the shared clock without a fine-grain gate instead of 733.
 
 8.4 Memory selects
 ------------------
@@ -987,7 +1040,7 @@ counts as capacity.
 ---------------
 
 The RTL is frozen at commit 4252923. Later changes need a reason from a
-report, a review or a failing test, and the one made since is described
+report, a review or a failing test, and the two made since are described
 at the end of this section.
 The outline below follows from that RTL and is fixed with it.
 
@@ -1039,12 +1092,15 @@ maps 9,112 flip-flops instead of 9,100, with the same 40 root gates.
 
 clk enters on the north edge (2493 um from the west edge of the die in
 run 08) and is brought to the clock root in the middle of the centre
-band, at about (1706, 1105) um in the core. The 25 root gates of section
+band, at (1706.6, 1135.9) um in the core. The 25 root gates of section
 8.2 (timeslot, bank and shared) stand there in a block of six columns
-and five rows at a 36 um pitch, each with its enable flip-flop beside it
-on the east side, so that the gates and their enables sit on the same
-early clock. Only the root trunk from the pin to this block toggles when
-nothing is provisioned. The register gate and the BIST gate of section
+36 um apart and five rows 7.56 um apart, each with its enable flip-flop
+beside it on the east side. The enable flip-flops are ungated registers,
+so they are clocked at the latency of the ungated root (about 6.1 ns at
+the slow corner in run 08), well after the gates (1.8 to 3.2 ns), and
+the enable check keeps about 4 ns of slack. When nothing is provisioned,
+the root trunk and the ungated root with its delay strings keep toggling
+(7.5 mW of clock power in run 10). The register gate and the BIST gate of section
 8.2 stand with their registers in the north and south bands, on the
 ungated tree. The twelve macro gates stand outside each bank's halo,
 opposite its clock pin (section 11.2). clk_bus reaches only the west
@@ -1086,7 +1142,10 @@ and late derates, each nanosecond of unshared clock path on both sides
 costs 0.1 ns of setup. Holding that cost to 0.35 ns of the 9.4 ns left
 after uncertainty gives a mean insertion delay of at most
 1.5 + 0.35 / 0.1 = 5.0 ns at the slow corner, which scales to about
-2.1 ns at the fast corner (run 11 measured 5.35 and 2.15 ns). The clocks
+2.0 ns at the fast corner. The tree of run 11's chosen settings reads
+5.35 ns at the slow corner and 2.15 ns at the fast corner, as mean
+derated arrivals over every register of clk with the fitted wire values,
+so it is over the budget by about 0.35 ns at the slow corner. The clocks
 check of sign-off holds every register on a port path within 0.5 ns of
 their mean arrival at each corner, and every port budget of section 11.4
 counts from that mean. Routing widened this spread by about 0.9 ns in

@@ -70,6 +70,22 @@ about a quarter less clock power than run 08's settings. J, which moved
 the 128 ungated sinks behind one buffer beside the root gates, changed
 little and was not taken.
 
+The clock report (``make clock-report``, ``flow/scripts/report_clock_tree.tcl``)
+of H's tree with the fitted wire values reads these insertion delays,
+as derated arrivals over every register clock pin:
+
+======== ====== ====== ========= ======= =========
+Clock    Corner Pins   Minimum   Mean    Maximum
+======== ====== ====== ========= ======= =========
+clk      slow   9,244  2.105     5.353   6.506
+clk      fast   9,244  0.825     2.148   2.649
+clk_bus  slow   303    0.816     2.267   2.596
+clk_bus  fast   303    0.289     0.852   0.979
+======== ====== ====== ========= ======= =========
+
+Its clock cells draw 31.9 mW at the slow corner with every gate open,
+6.0 mW of it on the ungated root and 6.5 mW on the shared branch.
+
 3. Port registers
 =================
 
