@@ -175,7 +175,9 @@ proc pin_arrival {iterm} {
 }
 
 # Earlier net of the pin's own gated branch, within reach and 0.25 ns of
-# the target, that has a load to spare under the fanout limit of 8
+# the target, that has a load to spare under the fanout limit of 8. Only
+# tree buffers qualify: a far register on a clock gate's own output
+# arrived 0.9 ns later than estimated (run 12).
 proc earlier_net {lever target reach} {
   set inst [$lever getInst]
   lassign [$inst getLocation] x y
@@ -187,7 +189,7 @@ proc earlier_net {lever target reach} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "" || $driver eq $inst} {
+    if {$driver eq "" || $driver eq $inst || ![regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName]]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
@@ -220,7 +222,7 @@ proc tap_net {lever target reach} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "" || $driver eq $inst} {
+    if {$driver eq "" || $driver eq $inst || ![regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName]]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
