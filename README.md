@@ -90,12 +90,6 @@ The following are not caught by any check of the project:
   from, the same port skew that the clocks check reports.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* The lcas test's add of timeslot 0 catches a fault in the change logic
-  only in some cycle alignments, since other groups drain their backlog
-  in the same stall. The remove of timeslot 0, made with group 0 alone
-  on the output, is the phase that catches such a fault (mutant 22). Its
-  backlog check proves a backlog up to the round before the boundary, and
-  its packet and frame numbers assume the bench's fixed group offsets.
 
 ## Tools
 
@@ -121,13 +115,21 @@ legality, supply connections, and the floorplan and scan targets), and
 `SIGNOFF PARTIAL` or `OPEN`, with every miss listed in `signoff/pending`.
 
 `make model` runs the two Murphi protocol models (outside CI). `make`
-builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC in
-`build/handoff/`) from a clean checkout, and `make signoff` then runs
-`signoff run signoff/vcat_ddc.toml` and the project's own scripts: scan
-shift through every chain, the four-state reset check and the memory BIST
-on the netlist (`scripts/netlist/`), power ratios, gated flops, clocked
-flops by unit and utilization (`scripts/power/`), and the chip selects of
-unprovisioned banks (`scripts/selects/`).
+builds the hand-off views in `build/handoff/` from a clean checkout: GDS,
+LEF, Liberty at the slow and fast corners, the netlist with and without
+supply pins, SPEF and stand-alone SDC by mode and corner, and the scan
+chain order. `make signoff` then runs `signoff run signoff/vcat_ddc.toml`
+and the project's own scripts: scan shift through every chain, the
+four-state reset check and the memory BIST on the netlist
+(`scripts/netlist/`), power ratios, gated flops, clocked flops by unit
+and utilization (`scripts/power/`), the chip selects of unprovisioned
+banks (`scripts/selects/`), and `make handoff-check`, which times the
+hand-off views alone in plain OpenSTA sessions and compares every WNS
+and WHS with the sign-off command's. `make clock-report` and
+`make clock-report-signed` report the clock tree of the tree stage and of
+the signed database, `make power-breakdown` splits the power by unit and
+clock branch, and `make ir-maps` draws the static IR drop of each rail
+from the sign-off run.
 
 ## Layout of the repository
 
