@@ -81,11 +81,22 @@ report_stage_slack "After electrical repair"
 
 # With the fitted wire values the global-route estimate follows sign-off's
 # extraction on average, so setup and hold are repaired here, before the
-# router fixes the wires
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-route_changes
-report_stage_slack "After timing repair"
+# router fixes the wires. Legalizing and rerouting the repair's cells
+# detoured some nets in run 12 (a nor2_1 left driving 0.72 pF, -3.86 ns),
+# so electrical repair follows each round, and a second round repairs
+# what the reroute changed.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  route_changes
+  report_stage_slack "Round $round, after timing repair"
+
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  route_changes
+  report_stage_slack "Round $round, after electrical repair"
+}
 puts "Overflow after repair: [overflow_places [file join $::env(FLOW_REPORTS) 5_1_congestion_incremental.rpt]] places"
 
 # ---------------------------------------------------------------
