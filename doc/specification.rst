@@ -915,8 +915,10 @@ The shared units, about 1,660 flip-flops, and the bus side of the FIFO
 run at any load, and they make up over half of the quarter-load figure
 of 46% of the full-load count. Taken as a flip-flop ratio this is above
 the 45% power limit of section 1.2, so the quarter-load power run
-decides that target. The table counts the flip-flops of the design
-plan. The flat synthesis of the RTL at its freeze (section 10.4) maps
+decides that target. The per-member and per-group enables of section
+8.2 take the registers of members and groups out of use off this count,
+and the table does not show them. The table counts the flip-flops of the
+design plan. The flat synthesis of the RTL at its freeze (section 10.4) maps
 9,100 flip-flops and 439 clock gates, of which 40 are the root gates of
 section 8.2 and the rest fine-grain gates on registers with an enable.
 The later changes of section 10.4 add 12 flip-flops without an enable,
@@ -1083,6 +1085,37 @@ carries the one-cycle drop to the units on clk. The change adds 12
 flip-flops on the ungated root and no clock gate. The synchronizer and
 the register that it samples keep their names. Flat synthesis with yosys
 maps 9,112 flip-flops instead of 9,100, with the same 40 root gates.
+
+The second change tightens the enables of the shared units (section
+8.2). Quarter load drew 47.94% of full load in run 08, over the limit of
+45%, and the power breakdown of run 10 found most of the shared gate's
+flip-flops clocked in every cycle while any timeslot is provisioned,
+whether their member or group was in use or not. Those that hold the
+state of one member or one group now have enables of their own, and the
+acknowledgement registers of the LCAS sink are cleared once on leaving
+service instead of in every cycle out of service. The enables change no
+value that can reach a port. Flat synthesis keeps the 9,112 flip-flops
+and infers 438 fine-grain gates instead of 399, and the standard-cell
+area grows by about 16,000 um2. The gated share stays at 98.2%.
+
+The table below gives the standard-cell power of the workloads on the
+flow's synthesized netlist before and after the change, at the typical
+corner with ideal clocks and no parasitics. These figures hold no clock
+tree and are lower than the routed ones, so they compare the two RTL
+versions only, and the routed power runs decide the targets.
+
+=========== ============ ============ ==============
+Workload    Before (mW)  After (mW)   After / full
+=========== ============ ============ ==============
+Full load   18.392       19.768       100.00%
+Quarter     8.347        7.346        37.16%
+Idle        0.954        0.955        4.83%
+=========== ============ ============ ==============
+
+Before the change the quarter-load ratio on this netlist was 45.38%.
+Full load rises by 1.38 mW, of which 0.86 mW is flip-flop clock-pin
+power and 0.28 mW the clock gates and their nets, because every member
+and group is in use there and the added gates pass every edge.
 
 11 Clocking and Timing Budgets
 ==============================

@@ -79,19 +79,24 @@ module ddc_align (
       group          = ts_group[3*sweep +: 3];
       sweep          <= (sweep == 4'd11) ? 4'd0 : sweep + 4'd1;
       visit_slot     <= sweep;
-      visit_in_group <= group < 3'd6;
-      visit_index    <= (group < 3'd6) ? group : 3'd0;
-      visit_select   <= 6'd1 << ((group < 3'd6) ? group : 3'd0);
-      visit_lcas     <= (group < 3'd6) & ts_lcas[sweep];
       visit_active   <= ts_active[sweep];
-      visit_known    <= sq_known[sweep];
       visit_eligible <= counted_base[sweep] & locked[sweep] & written_valid[sweep];
-      visit_writing  <= locked[sweep] & written_valid[sweep];
-      visit_joining  <= ~counted_last[sweep] | held_out[sweep];
-      visit_position <= written_position[19*sweep +: 19];
-      // The last sweep's results for the delay check, one cycle old at most
-      lowest_last    <= lowest_result[(group < 3'd6) ? group : 3'd0];
-      highest_last   <= highest_result[(group < 3'd6) ? group : 3'd0];
+
+      // The rest of a visit is read only under visit_active or
+      // visit_eligible, and both imply that the member was in service
+      if (ts_active[sweep]) begin
+        visit_in_group <= group < 3'd6;
+        visit_index    <= (group < 3'd6) ? group : 3'd0;
+        visit_select   <= 6'd1 << ((group < 3'd6) ? group : 3'd0);
+        visit_lcas     <= (group < 3'd6) & ts_lcas[sweep];
+        visit_known    <= sq_known[sweep];
+        visit_writing  <= locked[sweep] & written_valid[sweep];
+        visit_joining  <= ~counted_last[sweep] | held_out[sweep];
+        visit_position <= written_position[19*sweep +: 19];
+        // The last sweep's results for the delay check, one cycle old at most
+        lowest_last    <= lowest_result[(group < 3'd6) ? group : 3'd0];
+        highest_last   <= highest_result[(group < 3'd6) ? group : 3'd0];
+      end
     end
   end
 

@@ -369,8 +369,11 @@ module ddc_h4_extract (
         // The change takes effect from the next frame, MFI1 = 8, the first of a pair
         packet_pair     <= 11'(current.mfi[11:1] + 11'd1);
       end
-      for (int t = 0; t < 12; t++)
-        lom_event[t] <= bus_reset ? ts_active[t] : (byte2_valid & lom & (byte2_ts == 4'(t)));
+      // Loaded only when an event is raised or cleared
+      if (bus_reset || (byte2_valid && lom) || lom_event != 12'd0) begin
+        for (int t = 0; t < 12; t++)
+          lom_event[t] <= bus_reset ? ts_active[t] : (byte2_valid & lom & (byte2_ts == 4'(t)));
+      end
     end
   end
 

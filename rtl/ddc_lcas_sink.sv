@@ -90,6 +90,9 @@ module ddc_lcas_sink (
     end
   end
 
+  logic [11:0] member_enable;
+  logic [5:0]  group_enable;
+
   // Packets are registered once more, so that the check of the code and the
   // timeslot decode drive the member states from flops
   logic        packet_accepted;
@@ -109,7 +112,10 @@ module ddc_lcas_sink (
       packet_pair_q   <= '0;
     end else begin
       packet_seen   <= packet_valid;
-      packet_member <= packet_valid ? (12'd1 << packet_timeslot) : 12'd0;
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t])
+          packet_member[t] <= packet_valid & (packet_timeslot == 4'(t));
+      end
       if (packet_valid) begin
         packet_accepted <= packet_good & ctrl_known(packet_ctrl);
         packet_ctrl_q   <= packet_ctrl;
@@ -117,6 +123,25 @@ module ddc_lcas_sink (
         packet_pair_q   <= packet_pair;
       end
     end
+  end
+
+  // ==========================================================================
+  // Member and group enables
+  // ==========================================================================
+
+  // The per-member registers on the shared clock load only while their
+  // member is in service, a packet for it is on its way, or one of them has
+  // not yet returned to zero. Out of service they would load zero into
+  // zero, so the enable changes no value and holds a short pipe open for
+  // exactly as many edges as it needs.
+  logic [11:0] payload_stage;
+  logic [11:0] packet_fresh;
+
+  always_comb begin
+    for (int t = 0; t < 12; t++)
+      member_enable[t] = ts_active[t] | (packet_valid & (packet_timeslot == 4'(t)))
+                       | packet_member[t] | payload_stage[t] | payload[t] | write_allow[t]
+                       | packet_fresh[t] | crc_error_event[t];
   end
 
   // ==========================================================================
@@ -287,10 +312,14 @@ module ddc_lcas_sink (
   // A control packet of a timeslot is at least 15 cycles after its last
   // payload byte, so the registered permission is in time for the next byte
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       write_allow <= '0;
-    else
-      write_allow <= write_allow_now;
+    end else begin
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t])
+          write_allow[t] <= write_allow_now[t];
+      end
+    end
   end
 
   // ==========================================================================
@@ -303,7 +332,6 @@ module ddc_lcas_sink (
   logic [3:0]  settle_count;
   logic        settle_trigger;
   logic        change_seen;
-  logic [11:0] payload_stage;
   logic [3:0]  sweep_rank;
   logic [3:0]  member_rank_q [12];
 
@@ -354,8 +382,12 @@ module ddc_lcas_sink (
     end else begin
       sweep   <= (sweep == 4'd11) ? 4'd0 : sweep + 4'd1;
       change_seen   <= (|rank_change) | (|first_sq_change) | (payload_now != payload_stage);
-      payload_stage <= payload_now;
-      payload       <= payload_stage;
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t]) begin
+          payload_stage[t] <= payload_now[t];
+          payload[t]       <= payload_stage[t];
+        end
+      end
       member_rank_q[rank_slot] <= sweep_rank;
       if (settle_trigger)
         settle_count <= SETTLE_CYCLES;
@@ -366,7 +398,8 @@ module ddc_lcas_sink (
         count = '0;
         for (int t = 0; t < 12; t++)
           count = count + 4'(payload[t] & (member_group[t] == 3'(g)));
-        group_count[4*g +: 4] <= count;
+        if (group_enable[g])
+          group_count[4*g +: 4] <= count;
       end
     end
   end
@@ -398,11 +431,13 @@ module ddc_lcas_sink (
     if (!rst_n) begin
       mst_ok   <= '0;
       lcas_mst <= '1;
-    end else if (sweep == 4'd11) begin
-      mst_ok   <= '0;
-      lcas_mst <= ~(mst_ok | mst_sweep_bit);
     end else begin
-      mst_ok <= mst_ok | mst_sweep_bit;
+      if (sweep == 4'd11)
+        lcas_mst <= ~(mst_ok | mst_sweep_bit);
+      for (int g = 0; g < 6; g++) begin
+        if (group_enable[g])
+          mst_ok[12*g +: 12] <= (sweep == 4'd11) ? 12'd0 : (mst_ok[12*g +: 12] | mst_sweep_bit[12*g +: 12]);
+      end
     end
   end
 
@@ -426,7 +461,6 @@ module ddc_lcas_sink (
   // X and the ranks as the reference; a later one toggles RS-Ack when they
   // differ from the reference, which it then updates. Ranks and X are taken
   // only while they are settled.
-  logic [11:0] packet_fresh;
   logic [11:0] acked_payload;
   logic [3:0]  acked_rank  [12];
   logic [3:0]  acked_count [6];
@@ -444,6 +478,21 @@ module ddc_lcas_sink (
   logic [5:0]  acked_valid;
   logic [11:0] member_evaluate;
   logic [11:0] member_snapshot;
+
+  // A group's registers load while one of its members is in service, a
+  // member's payload flag or pending change is still set, or one of them
+  // has not returned to its value at rest. group_differs alone can be left
+  // stale, and it is read only under group_present, which loads with it.
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      group_enable[g] = (group_count[4*g +: 4] != 4'd0) | (|mst_ok[12*g +: 12])
+                      | group_present[g] | group_pending[g] | ~group_complete[g] | evaluated[g];
+      for (int t = 0; t < 12; t++) begin
+        if (member_group[t] == 3'(g))
+          group_enable[g] = group_enable[g] | ts_active[t] | payload[t] | pending_valid[t];
+      end
+    end
+  end
 
   // The group flags are registered before the evaluation, which is
   // therefore not repeated in the cycle after it
@@ -495,23 +544,30 @@ module ddc_lcas_sink (
       for (int g = 0; g < 6; g++)
         acked_count[g] <= '0;
     end else begin
-      group_present  <= present_now;
-      group_pending  <= pending_now;
-      group_complete <= complete_now;
-      group_differs  <= differs_now;
-      evaluated      <= evaluate;
       lom_seen       <= |lom_event;
+      for (int g = 0; g < 6; g++) begin
+        if (group_enable[g]) begin
+          group_present[g]  <= present_now[g];
+          group_pending[g]  <= pending_now[g];
+          group_complete[g] <= complete_now[g];
+          group_differs[g]  <= differs_now[g];
+          evaluated[g]      <= evaluate[g];
+        end
+      end
       for (int t = 0; t < 12; t++) begin
-        if (!ts_active[t] || lom_event[t])
-          packet_fresh[t] <= 1'b0;
-        else if (packet_member[t])
-          packet_fresh[t] <= packet_accepted;
-        else if (member_evaluate[t])
-          packet_fresh[t] <= 1'b0;
+        // Written as logic rather than a hold, so that it shares the
+        // member's gate instead of taking an enable of its own
+        if (member_enable[t])
+          packet_fresh[t] <= ts_active[t] & ~lom_event[t]
+                           & (packet_member[t] ? packet_accepted : (packet_fresh[t] & ~member_evaluate[t]));
 
+        // Cleared once on leaving service, so that the gate stays shut
+        // while the timeslot is out of service
         if (!ts_active[t]) begin
-          acked_payload[t] <= 1'b0;
-          acked_rank[t]    <= '0;
+          if (acked_payload[t] || acked_rank[t] != 4'd0) begin
+            acked_payload[t] <= 1'b0;
+            acked_rank[t]    <= '0;
+          end
         end else if (member_snapshot[t]) begin
           acked_payload[t] <= payload[t];
           acked_rank[t]    <= member_rank_q[t];
@@ -539,8 +595,10 @@ module ddc_lcas_sink (
     if (!rst_n) begin
       crc_error_event <= '0;
     end else begin
-      for (int t = 0; t < 12; t++)
-        crc_error_event[t] <= packet_member[t] & ts_active[t] & lcas_mode[t] & ~packet_accepted;
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t])
+          crc_error_event[t] <= packet_member[t] & ts_active[t] & lcas_mode[t] & ~packet_accepted;
+      end
     end
   end
 

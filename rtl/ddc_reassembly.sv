@@ -9,6 +9,7 @@ module ddc_reassembly #(
   input  logic         rst_n,
 
   // provisioning
+  input  logic [11:0]  ts_active,
   input  logic [35:0]  ts_group,
 
   // alignment, positions as {frame pair, word in pair}
@@ -152,6 +153,24 @@ module ddc_reassembly #(
   logic [11:0] due_next;
   logic [5:0]  group_due_next;
 
+  // Occupancy and the issue register are declared here for the enable
+  logic [OCCUPANCY_WIDTH-1:0] occupancy [12];
+  logic                       issue_valid;
+  logic [11:0]                issue_member;
+
+  // A member's registers load while it is in service, while a change is
+  // pending or due, or while it holds staging entries or is being issued.
+  // Outside these they load zero into zero, except member_pair, which is
+  // read only under pending_valid. A change can only become pending in
+  // service, so member_pair is loaded in the cycle before it is read.
+  logic [11:0] member_enable;
+
+  always_comb begin
+    for (int t = 0; t < 12; t++)
+      member_enable[t] = ts_active[t] | pending_valid[t] | due[t] | apply_request[t]
+                       | (occupancy[t] != '0) | (issue_valid & issue_member[t]);
+  end
+
   always_comb begin
     group_due_next = '0;
     for (int t = 0; t < 12; t++) begin
@@ -175,25 +194,31 @@ module ddc_reassembly #(
       for (int t = 0; t < 12; t++)
         member_pair[t] <= '0;
     end else begin
-      due       <= due_next;
       group_due <= group_due_next;
-      for (int t = 0; t < 12; t++)
-        member_pair[t] <= read_position[(member_group[t] < 3'd6) ? member_group[t] : 3'd0][18:8];
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t]) begin
+          due[t]         <= due_next[t];
+          member_pair[t] <= read_position[(member_group[t] < 3'd6) ? member_group[t] : 3'd0][18:8];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       apply_request <= '0;
-    else
-      apply_request <= due & ~apply_request;
+    end else begin
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t])
+          apply_request[t] <= due[t] & ~apply_request[t];
+      end
+    end
   end
 
   // ==========================================================================
   // Round robin over groups with a readable round
   // ==========================================================================
 
-  logic [OCCUPANCY_WIDTH-1:0] occupancy [12];
   logic [5:0]                 group_free;
   logic [QUEUE_WIDTH:0]       queue_count;
   logic [11:0]                group_members [6];
@@ -208,10 +233,8 @@ module ddc_reassembly #(
   // done in the next cycle: the group's read position steps, its staging
   // entries are taken and the round is queued. The granted group is passed
   // over in that cycle, and the queue keeps room for the round in flight.
-  logic                       issue_valid;
   logic [5:0]                 issue_select;
   logic [2:0]                 issue_group;
-  logic [11:0]                issue_member;
   logic [3:0]                 issue_size;
 
   assign queue_room = (queue_count + (QUEUE_WIDTH+1)'(issue_valid)) < (QUEUE_WIDTH+1)'(QUEUE_DEPTH);
@@ -228,9 +251,14 @@ module ddc_reassembly #(
         group_members[g] <= '0;
     end else begin
       view_change_held <= view_change;
-      for (int g = 0; g < 6; g++)
+      for (int g = 0; g < 6; g++) begin
+        logic [11:0] members;
         for (int t = 0; t < 12; t++)
-          group_members[g][t] <= payload[t] & (member_group[t] == 3'(g));
+          members[t] = payload[t] & (member_group[t] == 3'(g));
+        // Loaded only while the group has or had a payload member
+        if ((members != 12'd0) || (group_members[g] != 12'd0))
+          group_members[g] <= members;
+      end
     end
   end
 
@@ -547,8 +575,10 @@ module ddc_reassembly #(
         pop_valid  <= round_valid & round_last;
         pop_member <= round_member;
       end
-      for (int t = 0; t < 12; t++)
-        occupancy[t] <= occupancy_next[t];
+      for (int t = 0; t < 12; t++) begin
+        if (member_enable[t])
+          occupancy[t] <= occupancy_next[t];
+      end
       for (int g = 0; g < 6; g++)
         group_free[g] <= &(slot_next_free | ~group_members[g]);
     end

@@ -140,7 +140,7 @@ module ddc_xbar_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       word_event <= '0;
-    else
+    else if (take || word_event != 6'd0)
       word_event <= take ? (6'd1 << out_group) : 6'd0;
   end
 

@@ -362,6 +362,7 @@ module vcat_ddc #(
   ) u_reassembly (
     .clk             (shared_clk),
     .rst_n           (rst_core_n),
+    .ts_active       (ts_service),
     .ts_group        (ts_group),
     .group_any       (group_any),
     .group_reading   (group_reading),
