@@ -466,7 +466,113 @@ Severity is as in section 1. The findings are listed below.
      - run 12 placement log
      - fixed in the text of section 11.1
 
-3 Open Point
+3 Power enable review
+=====================
+
+The per-member and per-group enables that commit b8cc20a added behind
+the shared gate, as section 8.2 of the Specification lists them, were
+reviewed against the requirements, sections 1.2, 4 to 6, 8.2, 8.3 and
+10.4 of the Specification, and sections 3.1, 5.1 and 5.3 of
+Behavior-Level Observability Analysis for Operation Gating in Low-Power
+Behavioral Synthesis. Concrete cases were worked through the RTL of
+ddc_lcas_sink, ddc_reassembly, ddc_align, ddc_h4_extract, ddc_xbar_out
+and vcat_ddc. They were a member removed by LCAS or unprovisioned with
+its words in the staging pipe, a group provisioned with other members in
+the cycle after its last member left, a timeslot moved between groups
+with the one-cycle drop of ts_service, a BIST start with and without
+provisioning, the acknowledgement registers leaving and entering service
+in consecutive cycles, and rst_n or rst_bus_n in the middle of each.
+Every enable is true whenever its register would change, except for
+member_pair, group_differs and the visit stage of ddc_align, and each of
+these is read only under a condition that loads it in the same cycle.
+Every per-member and per-group enable takes ts_service, so the one-cycle
+drop of a moved timeslot clears and reloads its registers as a removal
+followed by a new provisioning would. No enable can therefore change a
+value at a port, and no finding has severity S. As a check,
+ddc_lcas_sink, ddc_reassembly and ddc_align were simulated beside their
+form before the commit on the same random inputs (provisioning and group
+changes, packets, losses of multiframe and resets). Three seeds of
+2,000,000 cycles gave no difference at any output, while removing the
+payload, group count, mst_ok or occupancy term from an enable gave one
+within 2,400 cycles. That simulation is not part of the testbench. The
+enable lists of section 8.2 and the counts of sections 8.3 and 10.4 (39
+fine-grain gates over 539 flip-flops, 194 left without one) agree with
+the RTL, except as P4 notes. The testbench runs pass under the sign-off
+command at commit b8cc20a (12 of 12, 11.354 cycles per word). No flow
+was run. Severity is as in section 1, and the findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 30 15 14
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - M
+     - The quarter-load ratio of 37.16% in section 10.4 is taken on the
+       synthesized netlist without a clock tree, and idle falls from
+       5.19% to 4.83% only because full load rises. Added to run 08's
+       routed figures (run 10), the change's own deltas of -1.00 mW at
+       quarter load and +1.38 mW at full load give 34.65 against
+       75.74 mW, or 45.7%. Run 10 asks for a quarter-load fall of
+       2.19 mW more than 0.45 times the full-load fall, and the change
+       gives 1.62 mW. The target therefore rests on the clock tree
+       shrinking behind the new gates, which no run has measured.
+     - Section 10.4 states that the change alone is not shown to reach
+       45% on the basis of run 08. quarter_power_ratio stays pending
+       until a routed power run of this RTL.
+     - make power-ratios on a routed database of commit b8cc20a or
+       later
+     - open
+   * - P2
+     - M
+     - The visit stage of ddc_align (71 flip-flops) gets one fine-grain
+       gate whose enable is ts_service[sweep]. That is the launch and
+       the 12:1 select of run 08's worst setup path (ts_active[8],
+       clocked at 6.11 ns on the ungated root, to u_align.visit_eligible
+       at 4.61 ns, -2.168 ns). The gate's clock pin leads the flip-flops
+       that it clocks, so its gating check is tighter than that path,
+       which already fails.
+     - Time the gating checks of the new gates in the next layout run.
+       If the ddc_align gate fails, take its enable from a register on
+       the shared branch and qualify visit_active and visit_eligible
+       with the same register, or remove this enable.
+     - sign-off slack (setup and gating) at the slow corner
+     - open
+   * - P3
+     - M
+     - Two terms of the group enable of ddc_lcas_sink change no output.
+       group_complete is 0 only when group_present is 1 (both load in
+       the same cycles), except after reset, when neither is read before
+       both load again. Without its term, evaluated can be left at 1
+       only while group_present is 0, and it clears at the edge at which
+       group_present can first rise again, so the stale value is never
+       read. With either term removed, the simulation of the
+       introduction showed no difference in 2,000,000 cycles, so mutants
+       in these terms cannot be killed. The commit reports three new
+       survivors in this enable (26, 91 and 106), which were not
+       matched to terms here.
+     - Reset group_complete to 1, its value at rest, and drop its term.
+       Record a mutant in the evaluated term as equivalent, with the
+       reason above.
+     - mutant run of the sign-off command
+     - open
+   * - P4
+     - M
+     - The table of section 8.2 gives the enable of member_pair, due,
+       apply_request and occupancy as the member in service, a change
+       pending or due, staging entries held or the member issued. The
+       RTL also holds it while apply_request is set, which keeps the
+       request's one-cycle pulse clearing after due falls.
+     - Add a set apply request to the enable in the table.
+     - review of section 8.2
+     - fixed in the table of section 8.2
+
+4 Open Point
 ============
 
 One point could not be shown as a fault. The testbench needs about 30 ms

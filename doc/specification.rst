@@ -826,6 +826,7 @@ Unit                Registers                        Enable
 =================== ================================ ==========================
 ddc_reassembly      member_pair, due, apply_request, member in service, a
                     occupancy, one set per member    change pending or due,
+                                                     an apply request set,
                                                      staging entries held, or
                                                      the member issued
 ddc_reassembly      group_members, one row per       a payload member in the
