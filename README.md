@@ -90,6 +90,18 @@ The following are not caught by any check of the project:
   from, the same port skew that the clocks check reports.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
+* The removal check of rst_n into the two stages of the core reset
+  synchronizer is cut in the functional constraints. The reason is
+  structural (the second stage samples the first stage's reset value in
+  the cycle of the release, so a late release moves the core's release by
+  one cycle), and no proof or testbench assertion covers it yet.
+* Two terms of the LCAS sink's new group enable (the completed flag,
+  implied by the group being present, and the evaluated flag, never read
+  while stale) change no output, so a mutant in either cannot be caught
+  (design review P3).
+* The testbench's runs take about 47 s together on this machine, over
+  the 40 s that sign-off notes for them, since the regs run now spans 14
+  bus frames and the lcas run 81.
 
 ## Tools
 
