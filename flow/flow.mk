@@ -98,13 +98,20 @@ define clock_report
 	  $(OPENROAD) -log $(FLOW_LOGS)/$(3).log flow/scripts/report_clock_tree.tcl
 endef
 
-.PHONY: clock-report clock-report-signed
+.PHONY: clock-report clock-report-signed clock-picture
 
 clock-report: $(FLOW_RESULTS)/4_cts.odb
 	$(call clock_report,$(FLOW_RESULTS)/4_cts.odb,,4_clock_tree)
 
 clock-report-signed: $(FLOW_SIGNED)/vcat_ddc.odb
 	$(call clock_report,$(FLOW_SIGNED)/vcat_ddc.odb,$(FLOW_SIGNED_SPEF),7_clock_tree)
+
+# Picture of the signed database's clock nets, driver to load
+clock-picture: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_picture.tcl flow/scripts/clock_picture.py
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
+	CLOCK_PICTURE_DB=$(FLOW_SIGNED)/vcat_ddc.odb CLOCK_PICTURE_EDGES=$(FLOW_OBJECTS)/clock_edges.txt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/clock_picture.log flow/scripts/clock_picture.tcl
+	python3 flow/scripts/clock_picture.py $(FLOW_OBJECTS)/clock_edges.txt $(FLOW_REPORTS)/vcat_ddc_clock_tree.png
 
 # ---------------------------------------------------------------
 # Routing and hand-off views
