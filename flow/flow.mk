@@ -89,30 +89,6 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.t
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-# Insertion delay by clock, corner and branch, port register skew, clock
-# cells and clock power by branch: of the tree with placement parasitics,
-# and of the signed database with its extraction
-define clock_report
-	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	CLOCK_REPORT_DB=$(1) CLOCK_REPORT_SPEF=$(2) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/$(3).rpt \
-	  $(OPENROAD) -log $(FLOW_LOGS)/$(3).log flow/scripts/report_clock_tree.tcl
-endef
-
-.PHONY: clock-report clock-report-signed clock-picture
-
-clock-report: $(FLOW_RESULTS)/4_cts.odb
-	$(call clock_report,$(FLOW_RESULTS)/4_cts.odb,,4_clock_tree)
-
-clock-report-signed: $(FLOW_SIGNED)/vcat_ddc.odb
-	$(call clock_report,$(FLOW_SIGNED)/vcat_ddc.odb,$(FLOW_SIGNED_SPEF),7_clock_tree)
-
-# Picture of the signed database's clock nets, driver to load
-clock-picture: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_picture.tcl flow/scripts/clock_picture.py
-	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
-	CLOCK_PICTURE_DB=$(FLOW_SIGNED)/vcat_ddc.odb CLOCK_PICTURE_EDGES=$(FLOW_OBJECTS)/clock_edges.txt \
-	  $(OPENROAD) -log $(FLOW_LOGS)/clock_picture.log flow/scripts/clock_picture.tcl
-	python3 flow/scripts/clock_picture.py $(FLOW_OBJECTS)/clock_edges.txt $(FLOW_REPORTS)/vcat_ddc_clock_tree.png
-
 # ---------------------------------------------------------------
 # Routing and hand-off views
 # ---------------------------------------------------------------
@@ -335,3 +311,31 @@ flow-ci: $(FLOW_RESULTS)/3_2_detail_place.odb
 	CHECK_FLOORPLAN_DB=$(FLOW_RESULTS)/2_2_floorplan.odb CHECK_DB=$(FLOW_RESULTS)/3_2_detail_place.odb \
 	  CHECK_SETTINGS=flow/config.mk \
 	  $(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------
+# Clock tree reports
+# ---------------------------------------------------------------
+
+# Insertion delay by clock, corner and branch, port register skew, clock
+# cells and clock power by branch: of the tree with placement parasitics,
+# and of the signed database with its extraction
+define clock_report
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	CLOCK_REPORT_DB=$(1) CLOCK_REPORT_SPEF=$(2) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/$(3).rpt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/$(3).log flow/scripts/report_clock_tree.tcl
+endef
+
+.PHONY: clock-report clock-report-signed clock-picture
+
+clock-report: $(FLOW_RESULTS)/4_cts.odb
+	$(call clock_report,$(FLOW_RESULTS)/4_cts.odb,,4_clock_tree)
+
+clock-report-signed: $(FLOW_SIGNED)/vcat_ddc.odb
+	$(call clock_report,$(FLOW_SIGNED)/vcat_ddc.odb,$(FLOW_SIGNED_SPEF),7_clock_tree)
+
+# Picture of the signed database's clock nets, driver to load
+clock-picture: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_picture.tcl flow/scripts/clock_picture.py
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
+	CLOCK_PICTURE_DB=$(FLOW_SIGNED)/vcat_ddc.odb CLOCK_PICTURE_EDGES=$(FLOW_OBJECTS)/clock_edges.txt \
+	  $(OPENROAD) -log $(FLOW_LOGS)/clock_picture.log flow/scripts/clock_picture.tcl
+	python3 flow/scripts/clock_picture.py $(FLOW_OBJECTS)/clock_edges.txt $(FLOW_REPORTS)/vcat_ddc_clock_tree.png
