@@ -56,32 +56,38 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   global_route -start_incremental
 
-  # Slew and capacitance keep a margin for the slow corner's maximum RC,
-  # which is about 11% above the nominal extraction. The test pins are
-  # freed as at the other stages.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  report_stage_slack "Round $round, after electrical repair"
+  # Legalizing moved new cells up to 266 um from where repair sized them
+  # (run 08), so each round repairs and legalizes twice before routing,
+  # the second time with the legalized cells' nets estimated again
+  foreach pass {1 2} {
+    # Slew and capacitance keep a margin for the slow corner's maximum RC,
+    # which is about 11% above the nominal extraction. The test pins are
+    # freed as at the other stages.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    report_stage_slack "Round $round, pass $pass, after electrical repair"
 
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
-  report_stage_slack "Round $round, after timing repair"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
+    report_stage_slack "Round $round, pass $pass, after timing repair"
 
-  # Only new and resized cells may move: the rest are locked while the
-  # placement is legalized
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    # Only new and resized cells may move: the rest are locked while the
+    # placement is legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    report_stage_slack "Round $round, pass $pass, legalized"
   }
 
   # Touched nets
