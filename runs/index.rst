@@ -17,6 +17,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 06    (3)     final        -10.613   -1745      -0.820   0          0     48,785      807,183
 07    (4)     ECO          -2.228    -255       -0.002   0          0     48,785      807,183
 08    b21309e ECO          -2.168    -260       -0.071   0          0     48,785      807,183
+12    6b88521 ECO          -0.036    -0.073     +0.047   0          0     48,926      808,589
+13    (5)     ECO          +0.096    0          +0.031   0          0     48,926      808,589
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -36,7 +38,12 @@ afe4e05. Its figures are sign-off's slack group on the final database.
 afe4e05) and the ECO stage of commit 1dde9c0. Its figures are sign-off's
 slack group on the ECO round's database.
 
-Run 08 is ``make signoff`` in a clean clone of its commit. Its figures
+(5) Placement and clock tree of run 12 (commit 6b88521), global routing
+of commit b12c79e, detailed routing and final stage of 6b88521 and the
+ECO stage of commit 486a6e4. Its figures are the ECO stage's own, with
+sign-off's capacitance scaling; no sign-off run was made on it.
+
+Runs 08 and 12 are ``make signoff`` in a clean clone of their commit. Its figures
 are sign-off's slack group on the ECO stage's database.
 
 Run 05's timing figures are sign-off's timing group on the routed
@@ -73,3 +80,10 @@ Records:
   built).
 * ``11_clock_tree_settings.rst``: tree settings and the port register
   step judged at the tree stage on run 08's placement.
+* ``12_clean_checkout_signoff.rst``: ``make signoff`` from a clean
+  checkout with the fitted wire values, the new tree settings, the port
+  register step, repair at global route and the hand-off check (pictures
+  ``12_route.png`` and ``12_ir_vss.png``, clock tree picture
+  ``12_clock_tree.png``).
+* ``13_global_route_repair.rst``: run 12's tree routed after two rounds
+  of repair at global route, and an ECO of two passes per round.

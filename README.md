@@ -10,68 +10,79 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of run 08](runs/08_route.png)
+![Routed layout of run 12](runs/12_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-run 08 before fill (`runs/08_clean_checkout_signoff.rst`). The root
+run 12 before fill (`runs/12_clean_checkout_signoff.rst`). The root
 clock gates and their enable logic sit in the centre band.
 
-**Status: not signed off.** The RTL is frozen at commit 4252923
-(`doc/specification.rst`, section 10.4). `make signoff` was run end to
-end in a clean clone of commit b21309e (run 08): synthesis to the
-hand-off views in 2 hours 24 minutes with 8 flow threads, then the
-sign-off command and the project's own scripts. The signed-off views are
-those of its ECO stage. Timing, clock port skew and electrical limits
-stand open in `signoff/pending` with their figures: setup -2.17 ns at
-the slow corner, hold -0.07 ns at the fast corner, port skew 1.37 ns,
-34 slew and 92 capacitance pins over. The own quarter-load power ratio
-misses as well (47.94%). DRC runs the kit's main deck only, since its
-maximal rule set is left out as at a release of over 10,000 cells (in
-run 05 its latch-up rules ran past three hours). A second whole run of
-the same views in a clean clone of commit 6fa0bcd, with the bench that
-catches mutant 22 and the pending list of run 08, ended `SIGNOFF OPEN`
-with 25 checks passed and slack, clocks and electrical open, and wrote
-`runs/signoff.csv`.
+**Status: not signed off.** `make signoff` was run end to end in a clean
+clone of commit 6b88521 (run 12), with 8 flow threads. Its ECO views miss
+setup by 0.036 ns on 4 endpoints at the slow corner, with hold, recovery
+and removal met at every corner. Clock port skew, 26 clock buffers over
+the fanout limit of 8, 12 pins over the capacitance limit and one macro
+pin over the slew limit stand open in `signoff/pending` with their
+figures, and the own quarter-load power ratio misses by 0.67 points
+(45.67%). Two changes made after that run, the two-round repair at
+global route (commit b12c79e) and the two-pass ECO rounds (commit
+486a6e4), took the same tree to +0.096 ns of setup and +0.031 ns of hold
+on the ECO stage's own extraction (run 13), which read exactly what
+sign-off read on run 12. The RTL has changed twice since its freeze
+(section 10.4 of `doc/specification.rst`): the provisioning mask to
+clk_bus (in run 12) and per-member and per-group clock enables for the
+quarter-load ratio (commit b8cc20a, after run 12). No release has been
+made. DRC runs the kit's main deck only, since its maximal rule set is
+left out as at a release of over 10,000 cells.
 
 ## Targets and results
 
 Each figure below names the run that made it. Runs are described in
-`runs/index.rst`.
+`runs/index.rst`. Run 12 is `make signoff` in a clean clone of commit
+6b88521, and its figures are those of the sign-off command or the own
+scripts on its ECO views unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.629 ns, TNS 0 | placement report, runs 07 and 08 (same placement) |
-| Setup and hold in func and shift, signed off | >= 0 ns with extracted parasitics | setup -2.168 ns (slow corner, 393 endpoints), hold -0.071 ns (fast corner, 9 endpoints), recovery met | whole sign-off run, ECO database of run 08 |
-| Setup and hold before the ECO | >= 0 ns | setup -4.553 ns, hold -1.202 ns slow and -0.930 ns fast | final stage's own extraction, run 08 |
-| Global routing overflow | 0 | 0 | run 08 |
-| Detailed routing | no violation | 0 (router's count), and sign-off's routing check passes | run 08, routed and ECO databases |
-| Antennas | none over the ratio | 0 nets | whole sign-off run, ECO database of run 08 |
-| DRC and LVS of the GDS | clean | both pass (DRC: the kit's main deck) | whole sign-off run, ECO database of run 08 |
-| Macro clock lead over its registers, slow corner | about 1.5 ns | 1.43 to 2.41 ns | run 08, clock tree stage |
-| Port skew on clk, slow corner | <= 0.5 ns | 1.366 ns | whole sign-off run, ECO database of run 08 |
-| Clock slew at typical | <= 150 ps | 177.5 ps on 2 of 9,101 pins | whole sign-off run, ECO database of run 08 |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | signoff bench check, commit 6cce2bd |
-| Testbench runs on the RTL | all pass | 8 of 8 pass | signoff bench check, commit 6cce2bd |
-| Line and branch coverage | >= 90% | 99.2% lines, 98.8% branches | whole sign-off run of run 08 |
-| Mutants caught, draw over all modules | >= 85% | 86.7% (26 of 30) | whole sign-off run at commit 6fa0bcd, views of run 08 |
-| Mutants caught, control logic | >= 70% | 90% (18 of 20) | whole sign-off run at commit 6fa0bcd, views of run 08 |
-| Idle standard-cell power / full load | <= 15% | 10.93% (8.13 of 74.36 mW) | own power script, ECO netlist and SPEF of run 08 |
-| Quarter-load standard-cell power / full load | <= 45% | 47.94% (35.65 of 74.36 mW), a miss | own power script, as above |
-| Flip-flops behind clock gates | >= 90% | 98.35% (8,950 of 9,100) | own gated-flops script, ECO netlist of run 08 |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | own script, RTL bench, run 08's clone |
-| Static IR drop at full-load power | <= 1.6% | 0.83% on VDD, 1.01% on VSS (static) | whole sign-off run, ECO database of run 08 |
-| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,785 | run 04 (same synthesis in run 08) |
-| Utilization at floorplan | 53% | 52.97% (58.24% with the tree, repair and ECO cells) | own utilization script, ECO database of run 08 |
-| Scan chains | 8, balanced within 10% | 8 chains of 1137 to 1138 flops | run 08 |
-| Scan shift, four-state reset, netlist BIST | pass | pass (8 chains, 1,298 shift cycles; 84 control bits known; 12 banks in 20,497 cycles) | own netlist scripts, ECO netlist of run 08 |
+| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.257 ns, TNS 0 (fitted wire values) | run 12, placement report |
+| Setup, signed off | >= 0 ns with extracted parasitics | -0.036 ns at the slow corner on 4 of 21,278 endpoints, a miss | run 12 |
+| Hold, recovery, removal, signed off | >= 0 ns | met at every corner in func and shift | run 12 |
+| Setup and hold on the stage's own extraction (sign-off's scaling) | >= 0 ns | setup +0.096 ns, hold +0.083 ns slow and +0.031 ns fast | run 13, ECO stage (no sign-off run) |
+| Global routing overflow | 0 | 0 | runs 12 and 13 |
+| Detailed routing | no violation | 0 (router's count) | run 12, routed and ECO databases |
+| Antennas | none over the ratio | 0 nets | run 12 |
+| Port skew on clk (registers within 0.5 ns of their mean) | <= 0.5 ns | 2.056 ns slow, 1.205 ns typical, 0.772 ns fast, a miss | run 12 |
+| Clock slew at typical | <= 150 ps | met | run 12 |
+| Fanout, capacitance, slew | Liberty limits | 26 clock buffers at 16 loads, 12 pins up to 334.6 fF, one macro pin at 0.635 ns, a miss | run 12 |
+| Macro clock lead over its registers, slow corner | about 1.5 ns | 0.55 to 1.83 ns | run 12, clock tree stage |
+| Mean insertion delay, slow corner | <= 5.0 ns (section 11.1) | 5.99 ns, a miss | run 12, tree stage, `make clock-report` |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | run 12 |
+| Testbench runs on the RTL | all pass | 8 of 8 pass | run 12; also commit 558e0f3 with the later RTL |
+| Line and branch coverage | >= 90% | 99.25% lines, 99.13% branches | commit 558e0f3, `--only coverage` |
+| Mutants caught, all modules / control logic | >= 85% / >= 70% | 90% (27 of 30) / 90% (18 of 20) | commit 558e0f3, `--only mutants` |
+| Idle standard-cell power / full load | <= 15% | 11.14% (7.505 of 67.359 mW) | run 12, own power script |
+| Quarter-load standard-cell power / full load | <= 45% | 45.67% (30.765 of 67.359 mW), a miss | run 12, own power script |
+| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | run 12, own script |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | run 12; also commit b8cc20a |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | run 12 |
+| Utilization at floorplan | 53% | 52.99% (57.96% with the tree, repair and ECO cells) | run 12, own script |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | run 12 |
+| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, and a stuck bit in bank 5 reported) | run 12, own netlist scripts |
+| Hand-off timing against sign-off | within 5 ps | setup equal in every mode and corner; hold at the fast corner and on the shift ports 70 to 126 ps off, a miss | run 12, `make handoff-check` |
+| Static IR drop at full-load power | <= 1.6% | 0.91% on VDD, 1.44% on VSS | run 12 |
+| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | run 12 |
+| Gate-level runs of the final netlist | all pass | the lcas run gave no verdict within 20 minutes, a miss | run 12 |
 
-The power, gated-flop and netlist figures were measured on the ECO
-netlist of run 08 with the parasitics that its ECO stage extracted. The
-quarter-load ratio misses its limit because the clock tree above the
-gates toggles at any load (26.7 of 35.6 mW at quarter load is clock
-power), much of it in the delay buffers that balance the ungated root
-against the gated branches.
+Sign-off's verdict on run 12 was `SIGNOFF FAIL` with 24 groups passed:
+gatesim failed on the time-out above, and record on six figures that
+differ from `runs/signoff.csv`, which still holds run 08's (setup, power,
+wire length and exceptions all improved). The quarter-load ratio misses
+because clock power still does not scale with load (21.8 of 30.8 mW at
+quarter load), largely in the ungated root and its delay strings. The
+per-member and per-group enables of commit b8cc20a, which postdate the
+run, took quarter load from 45.38% to 37.16% of full load on the
+synthesized netlist without a clock tree (`doc/specification.rst`,
+section 10.4), which is not a layout figure.
 
 ## Known weaknesses
 
