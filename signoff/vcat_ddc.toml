@@ -5,6 +5,11 @@
 include = "signoff/vcat_ddc.limits.toml"
 design  = "design.json"
 
+# The lcas run takes 17 minutes of gate simulation on the final netlist of
+# run 12 with the machine otherwise idle, against a time-out of 20, so
+# every time-out is tripled
+patience = 3
+
 # ---------------------------------------------------------------
 # Views from the flow
 # ---------------------------------------------------------------

@@ -320,8 +320,58 @@ foreach {driver net} $leaf_nets {
     incr leaf_buffers
   }
 }
-global_connect
 puts "Leaf clock nets: $leaf_buffers buffers"
+
+# ---------------------------------------------------------------
+# Tree fanout
+# ---------------------------------------------------------------
+
+# The builder hangs up to 16 buffers of the next level on the first
+# buffer of a large gated tree, twice the fanout limit. The loads of such
+# a net are split by place between the buffer and copies of it beside it,
+# which share its input, so the branch's latency stays as built.
+set split_buffers 0
+foreach driver [$block getInsts] {
+  if {![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set net [[$driver findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= 8} {
+    continue
+  }
+  set groups [expr {int(ceil($count / 8.0))}]
+  set size [expr {int(ceil(double($count) / $groups))}]
+  set loads [lsort -integer -index 1 $loads]
+  set input_net [[$driver findITerm A] getNet]
+  for {set group 1} {$group < $groups} {incr group} {
+    set name "[$driver getName]_split_$group"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block "${name}_out"]
+    $output_net setSigType CLOCK
+    [$copy findITerm X] connect $output_net
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    incr split_buffers
+  }
+}
+puts "Tree fanout: $split_buffers buffers added beside drivers of more than 8 loads"
+global_connect
 detailed_placement
 
 # Loads moved between nets through the database keep their old slews in

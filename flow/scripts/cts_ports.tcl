@@ -10,67 +10,6 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------
-# Port registers
-# ---------------------------------------------------------------
-
-# Registers that take a clk input port's data or drive a clk output port,
-# through logic but through no other register
-proc port_registers {} {
-  set inputs {}
-  set outputs {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^(clk|clk_bus|rst_n|rst_bus_n|test_mode|scan_|bus_)} $name] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend inputs [$bterm getNet]
-    } else {
-      lappend outputs [$bterm getNet]
-    }
-  }
-  return [lsort -unique [concat [cone_registers $inputs forward] [cone_registers $outputs backward]]]
-}
-
-proc cone_registers {nets direction} {
-  set seen [dict create]
-  set registers {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
-          lappend registers $inst
-        }
-        continue
-      }
-      if {[$master isBlock]} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set next [$other getNet]
-        if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
-          continue
-        }
-        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend nets $next
-        }
-      }
-    }
-  }
-  return $registers
-}
-
-# ---------------------------------------------------------------
 # Clock nets a register may move to
 # ---------------------------------------------------------------
 
@@ -136,7 +75,7 @@ proc driver_arrival {net} {
 # clock input moves instead, taking the gate's other registers along.
 # Registers as early are delayed by a string of buffers, one string for
 # the early registers of each clock net.
-set registers [port_registers]
+set registers [port_registers clk]
 set limit     [expr {double($::env(PORT_SKEW_LIMIT))}]
 set reach     [dbu $::env(PORT_SKEW_REACH)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]

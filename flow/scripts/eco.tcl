@@ -29,6 +29,72 @@ remove_fillers
 define_process_corner -ext_model_index 0 X
 set route_options [list -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] -verbose 1]
 
+# Repair sizes against the placement estimate and can leave a net that the
+# extraction puts over a limit (12 capacitance pins and one macro pin's
+# slew in run 12). Each such net's driver is sized up, or where it is the
+# largest of its kind, gets a buffer beside it that takes over the net.
+proc repair_extracted_electrical {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+      error "no pin $name in the electrical report"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      dict set drivers $driver $net
+    }
+  }
+
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set sized 0
+  set buffered 0
+  dict for {driver net} $drivers {
+    set larger ""
+    if {[regexp {^(sg13g2_.*)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} {
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+          set larger ${family}_$candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [$driver getName] $larger
+      incr sized
+      continue
+    }
+    set name "eco_drive_$::eco_drive_buffers"
+    incr ::eco_drive_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set driver_net [odb::dbNet_create $block "${name}_in"]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    incr buffered
+  }
+  if {$buffered} {
+    global_connect
+  }
+  puts "Extracted electrical repair: [dict size $drivers] nets, $sized drivers sized up, $buffered buffered"
+}
+set eco_drive_buffers 0
+
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
 set repair_limits {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
@@ -66,6 +132,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_extracted_electrical
     report_stage_slack "Round $round, pass $pass, after electrical repair"
 
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits

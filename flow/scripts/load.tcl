@@ -118,6 +118,30 @@ proc interface_registers {macro} {
   return $registers
 }
 
+# Registers on the port paths of one clock, counted as the clocks check
+# counts them: every check that a non-clock input reaches (rst_n's
+# recovery into the register file among them) and every register that
+# drives an output. rst_bus_n is timed by a maximum delay and left out.
+proc port_registers {clock} {
+  set registers [dict create]
+  set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports rst_bus_n]]
+  set ends [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach end $ends {
+    set end_clock [get_property $end endpoint_clock]
+    set pin [get_property $end endpoint_clock_pin]
+    if {$end_clock ne "" && [get_name $end_clock] eq $clock && $pin ne ""} {
+      dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[get_property $pin direction] eq "input" && $clock in [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+      dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
 proc report_stage_slack {label} {
   puts [format "%s: setup slow WNS %.3f ns TNS %.3f ns, hold slow %.3f ns, hold fast %.3f ns (TNS %.3f ns)" $label \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

@@ -105,62 +105,10 @@ foreach branch [lsort [dict keys $by_branch]] {
 # Port registers
 # ---------------------------------------------------------------
 
-# Registers that take an input port's data or drive an output port,
-# through logic but through no other register
-proc cone_registers {nets direction} {
-  set seen [dict create]
-  set registers {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
-          lappend registers $inst
-        }
-        continue
-      }
-      if {[$master isBlock]} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        set next [$other getNet]
-        if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
-          continue
-        }
-        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend nets $next
-        }
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
-
 puts $report "\nPort registers (deviation: largest distance from the mean)"
 puts $report [format "%-8s %-6s %7s %8s %8s %8s %9s" Clock Corner Pins Minimum Mean Maximum Deviation]
-foreach {clock pattern} {clk {^(ahb_|irq|out_|lcas_|mbist_)} clk_bus {^bus_}} {
-  set inputs {}
-  set outputs {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend inputs [$bterm getNet]
-    } else {
-      lappend outputs [$bterm getNet]
-    }
-  }
-  set registers [lsort -unique [concat [cone_registers $inputs forward] [cone_registers $outputs backward]]]
+foreach clock {clk clk_bus} {
+  set registers [port_registers $clock]
   set slow {}
   set fast {}
   foreach register $registers {
