@@ -142,10 +142,11 @@ one shift cycle (40 ns) without a hold check, since the tester neither
 drives nor samples them against the shift clock. scan_en and test_mode
 are static in each mode.
 
-In the hand-off SDC the same budgets appear as numbers with the
-insertion delay of section 2 added, for example an ahb_* input at the
-slow corner has 5.3 + 5.425 = 10.725 ns as its maximum and 4.908 ns as
-its minimum input delay.
+In the hand-off SDC the same budgets appear as numbers on set_input_delay
+and set_output_delay with a -reference_pin option. The reference pin is
+the clock pin of the register whose clock arrival is nearest the mean at
+that corner, so the budget counts from the block's mean insertion delay
+of section 2.
 
 5 LCAS Return
 =============
@@ -358,9 +359,12 @@ match the sign-off timing.
 The flow's constraints count the port budgets from the mean clock
 arrival by a procedure that runs in the timer. The hand-off SDC is
 written from the routed database after that procedure has run, with each
-budget resolved to a number at the corner, as in section 4.2. It depends
-on no script, procedure or environment variable, so one file is given
-for each mode and corner. Clock uncertainty, 5% early and late derates on
+budget a number counted from the reference register that the procedure
+chose at the corner, as in section 4.2. It depends on no script,
+procedure or environment variable, so one file is given for each mode
+and corner. Budgets turned into plain numbers from the reference
+register's arrival read port hold up to 137 ps worse than sign-off on
+the views of run 12, so the reference pin is kept. Clock uncertainty, 5% early and late derates on
 cells and nets, case analysis, drivers, loads and every path exception
 are in the file. Sign-off also times recovery, removal and clock gating
 checks, which are switched on in the timer, not in the SDC.
