@@ -1163,7 +1163,10 @@ Each gate's output is carried by a string of buf_16 repeaters, one every
 300 um, to the centre of its loads, and the tree builder makes an H-tree
 from there with buf_16 every 300 um and buf_4 leaf buffers of up to
 eight flip-flops within 50 um. A leaf net whose loads reach more than
-200 um from their buffer gets a buf_4 for each far group. At 100 um
+200 um from their buffer gets a buf_4 for each far group. The builder
+hangs 16 buffers of the next level on the first buffer of each large
+gated tree (26 nets in run 12), twice the fanout limit, so each such net
+is split between its buffer and a copy beside it on the same input. At 100 um
 between buffers, as up to run 08, the buffers made most of a branch's
 delay (run 11). The routes are left to the router on Metal1 to Metal5,
 with no wider rule, so the long horizontal runs take Metal5 over the
@@ -1182,7 +1185,11 @@ derated arrivals over every register of clk with the fitted wire values,
 so it is over the budget by about 0.35 ns at the slow corner. The clocks
 check of sign-off holds every register on a port path within 0.5 ns of
 their mean arrival at each corner, and every port budget of section 11.4
-counts from that mean. Routing widened this spread by about 0.9 ns in
+counts from that mean. A register is on a port path when a timing check
+that a non-clock input reaches ends at it, rst_n's recovery into the
+register file included, or when it drives an output. That gives 880
+registers of clk at the tree stage, 701 of them in the AHB slave and
+register file (u_regs). Routing widened this spread by about 0.9 ns in
 run 08, so the flow holds the port registers within 0.3 ns of their mean
 at the tree stage.
 
