@@ -9,16 +9,16 @@ vcat_ddc,bench_irq_write_cycles,3
 vcat_ddc,bench_loa_clear_cycles,12889
 vcat_ddc,bench_power_from_ns,3.63011e+06
 vcat_ddc,bench_power_to_ns,4.13011e+06
-vcat_ddc,cell_area_um2,1.35618e+06
+vcat_ddc,cell_area_um2,1.32378e+06
 vcat_ddc,core_area_um2,7.76712e+06
 vcat_ddc,die_area_um2,8.06623e+06
-vcat_ddc,excepted_endpoints,2373
-vcat_ddc,exceptions,24
-vcat_ddc,hold_slack_ns,-0.070873
-vcat_ddc,max_delays_ns,61.876
+vcat_ddc,excepted_endpoints,931
+vcat_ddc,exceptions,23
+vcat_ddc,hold_slack_ns,0.048259
+vcat_ddc,max_delays_ns,57.468
 vcat_ddc,period_ns,9.708
-vcat_ddc,power_mw,74.1254
-vcat_ddc,setup_slack_ns,-2.16746
-vcat_ddc,synth_cells,98866
-vcat_ddc,timed_endpoints,51823
-vcat_ddc,wire_length_um,7.3021e+06
+vcat_ddc,power_mw,66.3937
+vcat_ddc,setup_slack_ns,-0.106967
+vcat_ddc,synth_cells,99695
+vcat_ddc,timed_endpoints,51925
+vcat_ddc,wire_length_um,7.03321e+06
