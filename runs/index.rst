@@ -19,6 +19,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 08    b21309e ECO          -2.168    -260       -0.071   0          0     48,785      807,183
 12    6b88521 ECO          -0.036    -0.073     +0.047   0          0     48,926      808,589
 13    (5)     ECO          +0.096    0          +0.031   0          0     48,926      808,589
+15    2a6970d ECO          -0.107    -0.332     +0.048   0          0     48,926      --
+16    (6)     ECO          +0.114    0          +0.100   --         --    48,926      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -43,7 +45,12 @@ of commit b12c79e, detailed routing and final stage of 6b88521 and the
 ECO stage of commit 486a6e4. Its figures are the ECO stage's own, with
 sign-off's capacitance scaling; no sign-off run was made on it.
 
-Runs 08 and 12 are ``make signoff`` in a clean clone of their commit. Its figures
+(6) Run 15's ECO database, one more ECO stage with the SDC read over the
+extraction (not committed), 6 threads. The figures are the first round's
+repair before its reroute; the stage had no sign-off run. Run 14, the
+same command as run 15 on commit 053ddd4, was stopped in detailed routing.
+
+Runs 08, 12 and 15 are ``make signoff`` in a clean clone of their commit. Its figures
 are sign-off's slack group on the ECO stage's database.
 
 Run 05's timing figures are sign-off's timing group on the routed
@@ -87,3 +94,7 @@ Records:
   ``12_clock_tree.png``).
 * ``13_global_route_repair.rst``: run 12's tree routed after two rounds
   of repair at global route, and an ECO of two passes per round.
+* ``15_clean_checkout_signoff.rst``: ``make signoff`` from a clean
+  checkout of 2a6970d, the views of release 1.0, its whole sign-off run,
+  the recorded figures and the causes of the three misses (pictures
+  ``15_route.png`` and ``15_clock_tree.png``).
