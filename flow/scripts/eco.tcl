@@ -8,7 +8,6 @@ read_db [file join $::env(FLOW_FINAL) vcat_ddc.odb]
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source [file join $::flow_scripts wire_rc.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -112,6 +111,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   foreach spef $spef_files {
     read_spef_corners $spef
+  }
+
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which the SDC picks as it is read, so it is read over the
+  # first round's extraction as sign-off reads it. Read before any
+  # parasitics, it took a register that left a port setup miss of
+  # 0.016 ns and rst_n recovery misses of 0.107 ns unseen (run 15).
+  if {$round == 1} {
+    read_sdc $::env(SDC_FILE)
   }
   report_stage_slack "Round $round, before repair"
 

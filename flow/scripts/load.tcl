@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 
 set_thread_count $::env(FLOW_THREADS)
+
+# Recovery of rst_n into the register file is timed at sign-off, so the
+# repairs see it too
+set ::sta_recovery_removal_checks_enabled 1
 set ::flow_scripts [file dirname [file normalize [info script]]]
 
 # ---------------------------------------------------------------
