@@ -1118,6 +1118,22 @@ Full load rises by 1.38 mW, of which 0.86 mW is flip-flop clock-pin
 power and 0.28 mW the clock gates and their nets, because every member
 and group is in use there and the added gates pass every edge.
 
+Release 1.0 is the layout of run 15, ``make signoff`` from a clean
+checkout of commit 2a6970d with this RTL, signed with the configuration
+of commit 36b47c6. It is not signed off: setup, rst_n recovery,
+capacitance on two pins and port skew are open (``signoff/pending``).
+The routed layout gives the figures below.
+
+=========================================== ===============================
+Figure                                      Run 15
+=========================================== ===============================
+Logic cells, buffers and ties excluded      48,926
+Cell area after the ECO (sign-off)          1.324 mm2
+Utilization with tree, repair and ECO cells 57.82%
+Wire length                                 7.03 m
+Power at full load, typical corner          66.39 mW
+=========================================== ===============================
+
 11 Clocking and Timing Budgets
 ==============================
 
