@@ -99,7 +99,7 @@ record      run 08's figures in ``runs/signoff.csv``, as its pending row
 ``signoff run --record`` on the same views wrote ``runs/signoff.csv``
 (commit 36b47c6): setup -0.107 ns, hold +0.048 ns, power 66.39 mW, wire
 7.03 m, cell area 1.324 mm2. The run's hand-off timing check failed on
-hold, 37 to 500 ps off sign-off, since its SDC still turned the port
+hold, 29 to 500 ps off sign-off, since its SDC still turned the port
 budgets into plain numbers. Commit 81adc71 keeps the reference register
 instead, and on run 12's views that matched all 24 figures.
 
