@@ -382,8 +382,9 @@ the sign-off figures. make handoff-check compares them, and fails on a
 difference of more than 5 ps. With the reference pin kept, all 24
 figures matched exactly on the views of run 12. In run 15 the check
 still read the earlier SDC, with each budget a plain number, and its
-hold figures were 29 to 500 ps worse than sign-off. Its result with the
-current SDC on the views of run 15 is not yet recorded.
+hold figures were 29 to 500 ps worse than sign-off. With the
+current SDC (commit 36b47c6) on the views of run 15 all 24 figures
+matched to 0.1 ps.
 
 The sign-off figures of run 15 are given below, as worst setup and hold
 slack of each mode and corner. The func setup figure at the slow corner
@@ -420,8 +421,6 @@ The limitations below apply to the views of run 15.
   by up to that spread.
 * The clock pin of u_regs.reg_bist_start sees a slew of 199.9 ps at the
   typical corner, against the 150 ps limit.
-* The hand-off timing check with the current SDC is not yet recorded
-  on these views (section 9.3).
 * The hand-off SDC and the insertion delays of section 2 belong to this
   layout and change with every new routing.
 * The Liberty views model the func mode only, and there is no typical

@@ -155,9 +155,23 @@ registers outside the window at the tree stage instead of 75, with the
 u_regs gate still 0.91 ns early (tree stage only, 3 threads, not
 committed).
 
-5. Not checked
+5. Sign-off of commit 36b47c6 on the same views
+===============================================
+
+The clean clone was then checked out at commit 36b47c6 (recorded
+figures, pending rows, and the hand-off SDC script of 81adc71), and
+``make signoff`` rebuilt only the hand-off SDC before running the
+sign-off command, the own scripts and the hand-off check. It ended::
+
+    SIGNOFF OPEN vcat_ddc (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    HANDOFF TIMING PASS
+
+The hand-off check matched all 24 figures of sign-off (setup, hold, port
+setup and port hold in both modes at three corners) to 0.1 ps, and every
+own script passed again. ``signoff run signoff/vcat_ddc.toml --release``
+was run on the same views beside it (section 6).
+
+6. Not checked
 ==============
 
-Run 16 stops at the ECO stage and has no sign-off run. The hand-off check
-with the SDC of commit 81adc71 was run on run 12's views, and on run 15's
-views only within the release runs that follow.
+Run 16 stops at the ECO stage and has no sign-off run.

@@ -22,9 +22,11 @@ clock gates and their enable logic sit in the centre band.
 threads, and the sign-off and release runs of commit 36b47c6 on those
 views. Commit 36b47c6 adds to 2a6970d only the recorded figures, the
 pending rows, the specification text and the hand-off SDC script, so its
-`make` rebuilt only the hand-off SDC. Sign-off's verdict on run 15 was
-`SIGNOFF FAIL` with 25 groups passed and three misses, each in
-`signoff/pending` with its figures and cause:
+`make` rebuilt only the hand-off SDC. `make signoff` at commit 36b47c6
+on run 15's views ended `SIGNOFF OPEN` with 26 groups passed, every own
+script passing and the hand-off timing check equal to sign-off in all
+24 figures. Three misses stand in `signoff/pending` with their figures
+and cause:
 
 * setup -0.016 ns on one AHB input path and rst_n recovery -0.107 ns on
   five register file flops, at the slow corner,
@@ -70,7 +72,7 @@ scripts on run 15's ECO views unless the row says otherwise.
 | Utilization at floorplan | 53% | 53.04% (57.82% with the tree, repair and ECO cells) | run 15, own script |
 | Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | run 15 |
 | Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, and a stuck bit in bank 5 reported) | run 15, own netlist scripts |
-| Hand-off timing against sign-off | within 5 ps | all 24 figures equal with the SDC of commit 81adc71 (run 12 views); run 15's own check, with the older SDC, 29 to 500 ps off on hold | run 12 and run 15 |
+| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | run 15, `make signoff` at 36b47c6 |
 | Static IR drop at full-load power | <= 1.6% | 0.73% on VDD (8.73 mV), 0.77% on VSS (9.23 mV) | run 15 |
 | Sign-off power, full load (typical) | recorded | 66.39 mW | run 15 |
 | DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | run 15 |
