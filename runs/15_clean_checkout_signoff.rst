@@ -169,7 +169,13 @@ sign-off command, the own scripts and the hand-off check. It ended::
 The hand-off check matched all 24 figures of sign-off (setup, hold, port
 setup and port hold in both modes at three corners) to 0.1 ps, and every
 own script passed again. ``signoff run signoff/vcat_ddc.toml --release``
-was run on the same views beside it (section 6).
+was run on the same views beside it, from the same commit, and ended::
+
+    SIGNOFF FAIL vcat_ddc (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release bars allow no open item, so the three pending misses fail
+there. Its record group passed all 25 figures against
+``runs/signoff.csv``.
 
 6. Not checked
 ==============

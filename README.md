@@ -25,8 +25,10 @@ pending rows, the specification text and the hand-off SDC script, so its
 `make` rebuilt only the hand-off SDC. `make signoff` at commit 36b47c6
 on run 15's views ended `SIGNOFF OPEN` with 26 groups passed, every own
 script passing and the hand-off timing check equal to sign-off in all
-24 figures. Three misses stand in `signoff/pending` with their figures
-and cause:
+24 figures. `signoff run signoff/vcat_ddc.toml --release` on the same
+views ended `SIGNOFF FAIL` with 26 groups passed, since the release bars
+allow no open item. Three misses stand in `signoff/pending` with their
+figures and cause:
 
 * setup -0.016 ns on one AHB input path and rst_n recovery -0.107 ns on
   five register file flops, at the slow corner,
