@@ -1200,14 +1200,18 @@ after uncertainty gives a mean insertion delay of at most
 derated arrivals over every register of clk with the fitted wire values,
 so it is over the budget by about 0.35 ns at the slow corner. The clocks
 check of sign-off holds every register on a port path within 0.5 ns of
-their mean arrival at each corner, and every port budget of section 11.4
-counts from that mean. A register is on a port path when a timing check
+the clock's mean arrival at each corner, the mean being taken over every
+register that the clock reaches, and every port budget of section 11.4
+counts from the register nearest that mean. Up to run 15 the flow
+measured the port registers against their own mean, which sign-off's
+slow corner put 0.40 ns later than the clock's (5.40 against 5.005 ns),
+so that 214 of 876 port registers sat outside the window. A register is on a port path when a timing check
 that a non-clock input reaches ends at it, rst_n's recovery into the
 register file included, or when it drives an output. That gives 880
 registers of clk at the tree stage, 701 of them in the AHB slave and
 register file (u_regs). Routing widened this spread by about 0.9 ns in
-run 08, so the flow holds the port registers within 0.3 ns of their mean
-at the tree stage.
+run 08, so the flow holds the port registers within 0.3 ns of the
+clock's mean at the tree stage.
 
 The tree builder balances the branches itself, by strings of buf_16
 delay buffers on the ungated root and on the shorter branches (801 at
@@ -1215,7 +1219,14 @@ the tree stage of run 11, against 912 in run 08). A port register later
 than 0.3 ns after the mean is then moved to an earlier net of its own
 branch, or to a tap buffer fed from one, and an early one is delayed by
 a string of buf_2 that it shares with the other early registers of its
-clock net (``flow/scripts/cts_ports.tcl``). The ungated registers thus
+clock net (``flow/scripts/cts_ports.tcl``). Behind a fine-grain gate
+with no other gate below it, the gate's clock input moves instead, by
+as much as centres the gate's port registers, and the gate itself where
+it is one, on the mean. A gate that is a port register is delayed no
+further than that centring allows. Tap buffers are fed from tree
+buffers only, never from another tap. The step runs twice, each pass in
+a session of its own, so that the second pass corrects what the first
+one's estimates missed. The ungated registers thus
 reach the gated ones' latency through the builder's delay strings.
 Building the ungated root like a gated branch, with no delay string,
 remains open.

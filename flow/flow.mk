@@ -73,13 +73,14 @@ place: $(FLOW_RESULTS)/3_2_detail_place.odb
 # Clock tree
 # ---------------------------------------------------------------
 
-# The tree, the port registers' clock pins and the repair run in sessions
-# of their own, since the timer does not follow every edit that a stage
-# makes in the database
+# The tree, the two passes over the port registers' clock pins and the
+# repair run in sessions of their own, since the timer does not follow
+# every edit that a stage makes in the database
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/cts_ports.tcl \
                              flow/scripts/cts_repair.tcl flow/scripts/clock_cells.tcl $(STAGE_COMMON)
 	$(call stage,4_0_tree,cts)
-	$(call stage,4_0_ports,cts_ports)
+	PORT_PASS=1 $(OPENROAD) -log $(FLOW_LOGS)/4_0_ports_1.log flow/scripts/cts_ports.tcl
+	PORT_PASS=2 $(OPENROAD) -log $(FLOW_LOGS)/4_0_ports_2.log flow/scripts/cts_ports.tcl
 	$(call stage,4_1_cts,cts_repair)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.tcl flow/scripts/report_cts.tcl \

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 4_0_tree
+load_stage [expr {$::env(PORT_PASS) == 1 ? "4_0_tree" : "4_0_ports_1"}]
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -69,39 +69,122 @@ proc driver_arrival {net} {
 # Late registers to earlier nets, early registers behind buffers
 # ---------------------------------------------------------------
 
-# The clocks check holds every port register to the mean arrival within
-# 0.5 ns at each corner. A late register moves to an earlier net of its
-# own gated branch. Where it sits behind a fine-grain gate, the gate's
-# clock input moves instead, taking the gate's other registers along.
-# Registers as early are delayed by a string of buffers, one string for
-# the early registers of each clock net.
+# The clocks check holds every port register within 0.5 ns of the mean
+# clock arrival at each corner, where the mean is taken over every
+# register that the clock reaches, not over the port registers alone:
+# in run 15 the port registers' own mean was 0.40 ns later than the
+# clock's (5.40 against 5.005 ns at sign-off's slow corner), and 214 of
+# 876 sat beyond the window. A late register moves to an earlier net of
+# its own gated branch. Where it sits behind a fine-grain gate, the
+# gate's clock input moves instead, taking the gate's other registers
+# along. Registers as early are delayed by a string of buffers, one
+# string for the early registers of each clock net. The step runs twice,
+# in sessions of its own, so that the second pass sees the first's edits.
+set pass      $::env(PORT_PASS)
 set registers [port_registers clk]
 set limit     [expr {double($::env(PORT_SKEW_LIMIT))}]
 set reach     [dbu $::env(PORT_SKEW_REACH)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 
+# Mean clock arrival over every register of the clock, macros aside
+set every {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {"clk" ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    lappend every $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+
 set arrivals {}
 foreach register $registers {
   lappend arrivals [clock_arrival $register]
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "Port registers: %d, clock arrival %.3f to %.3f ns, mean %.3f ns" [llength $registers] \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set over 0
+foreach arrival $arrivals {
+  if {abs($arrival - $mean) > $limit} {
+    incr over
+  }
+}
+puts [format "Pass %d: clk registers %d, mean arrival %.3f ns; port registers %d, %.3f to %.3f ns, mean %.3f ns, %d beyond %.2f ns" \
+  $pass [llength $every] $mean [llength $registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  $port_mean $over $limit]
 
-# Clock pins to move, each with the time to take off
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+set arrival_of [dict create]
+foreach register $registers arrival $arrivals {
+  dict set arrival_of $register $arrival
+}
+
+# Port registers below a fine-grain gate, through its buffers
+proc registers_below {gate arrival_of} {
+  set found {}
+  foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $arrival_of $inst]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Only a gate with no other gate below it moves as a whole. The register
+# file's gate moved with the registers right below it took the 16 gates
+# further down 0.7 ns earlier than their own moves had aimed for, in a
+# trial on run 15's tree.
+proc leaf_gate {gate} {
+  foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Clock pins to move, each with the time to take off. A late register's
+# own clock pin moves, or its fine-grain gate's clock input, which takes
+# every register below the gate along, and the gate too where it is a
+# port register itself. The move centres that group on the mean: taking
+# the latest register to the mean left the others up to 1 ns early in a
+# trial on run 15's tree.
 set levers [dict create]
 set early {}
 foreach register $registers arrival $arrivals {
   set clock_pin [$register findITerm CLK]
   if {$arrival > $mean + $limit} {
+    set group [list $arrival]
     set lever $clock_pin
     set gate [driver_of [gate_net $clock_pin]]
-    if {$gate ne "" && [[$gate getMaster] getName] eq "sg13g2_slgcp_1" && ![string match "u_clock_ctrl.*" [$gate getName]]} {
+    if {$gate ne "" && [is_gate $gate] && ![string match "u_clock_ctrl.*" [$gate getName]] && [leaf_gate $gate]} {
+      set gate_group [lmap below [registers_below $gate $arrival_of] {dict get $arrival_of $below}]
+      if {[dict exists $arrival_of $gate]} {
+        lappend gate_group [dict get $arrival_of $gate]
+      }
       set lever [$gate findITerm CLK]
+      set group $gate_group
     }
-    set excess [expr {$arrival - $mean}]
-    if {![dict exists $levers $lever] || [dict get $levers $lever] < $excess} {
-      dict set levers $lever $excess
+    if {![dict exists $levers $lever]} {
+      set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
+      set excess [expr {min($centre - $mean, $arrival - $mean)}]
+      if {$excess >= 0.05} {
+        dict set levers $lever $excess
+      }
     }
   } elseif {$arrival < $mean - $limit} {
     lappend early $register
@@ -116,7 +199,9 @@ proc pin_arrival {iterm} {
 # Earlier net of the pin's own gated branch, within reach and 0.25 ns of
 # the target, that has a load to spare under the fanout limit of 8. Only
 # tree buffers qualify: a far register on a clock gate's own output
-# arrived 0.9 ns later than estimated (run 12).
+# arrived 0.9 ns later than estimated (run 12). The port step's own
+# buffers do not: a tap fed from another tap 400 um away left a clock
+# slew of 199.9 ps at typical (run 15).
 proc earlier_net {lever target reach} {
   set inst [$lever getInst]
   lassign [$inst getLocation] x y
@@ -128,7 +213,8 @@ proc earlier_net {lever target reach} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "" || $driver eq $inst || ![regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || $driver eq $inst || ![regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName]]
+        || [string match "clkport*" [$driver getName]]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
@@ -142,6 +228,7 @@ proc earlier_net {lever target reach} {
     if {$estimate < $current - 0.05 && $error < 0.25 && $error < $best_error} {
       set best $net
       set best_error $error
+      set ::chosen_estimate $estimate
     }
   }
   return $best
@@ -161,7 +248,8 @@ proc tap_net {lever target reach} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "" || $driver eq $inst || ![regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || $driver eq $inst || ![regexp {^sg13g2_buf_(4|8|16)$} [[$driver getMaster] getName]]
+        || [string match "clkport*" [$driver getName]]} {
       continue
     }
     lassign [$driver getLocation] driver_x driver_y
@@ -175,6 +263,7 @@ proc tap_net {lever target reach} {
     if {$estimate < $current - 0.05 && $error < 0.25 && $error < $best_error} {
       set best $net
       set best_error $error
+      set ::chosen_estimate $estimate
     }
   }
   return $best
@@ -183,10 +272,15 @@ proc tap_net {lever target reach} {
 set moved 0
 set taps 0
 set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc lever_name {lever} {
+  return "[[$lever getInst] getName]/[[$lever getMTerm] getName]"
+}
 dict for {lever excess} $levers {
   set target [expr {[pin_arrival $lever] - $excess}]
   set net [earlier_net $lever $target $reach]
   if {$net ne ""} {
+    puts [format "Move %s from %.3f ns to %s, target %.3f ns, estimate %.3f ns" [lever_name $lever] \
+      [pin_arrival $lever] [$net getName] $target $::chosen_estimate]
     $lever disconnect
     $lever connect $net
     incr moved
@@ -194,10 +288,13 @@ dict for {lever excess} $levers {
   }
   set net [tap_net $lever $target [expr {2 * $reach}]]
   if {$net eq ""} {
+    puts [format "No net for %s at %.3f ns, target %.3f ns" [lever_name $lever] [pin_arrival $lever] $target]
     continue
   }
   lassign [[$lever getInst] getLocation] x y
-  set name "clkporttap_$taps"
+  puts [format "Tap %s from %.3f ns on %s, target %.3f ns, estimate %.3f ns" [lever_name $lever] \
+    [pin_arrival $lever] [$net getName] $target $::chosen_estimate]
+  set name "clkporttap_${pass}_$taps"
   set buffer [odb::dbInst_create $block $tap_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -213,10 +310,24 @@ dict for {lever excess} $levers {
 # Early registers that share a clock net get one string of buffers
 # together, about 0.12 ns each at the slow corner, enough to reach the
 # mean less the limit
+# A fine-grain gate that is a port register itself takes its port
+# registers along, so it is delayed no further than keeps the latest of
+# them inside the limit (in run 15 a string of seven buffers on such a
+# gate pushed 67 registers 0.6 ns late).
 set deficits [dict create]
 foreach register $early {
   set clock_pin [$register findITerm CLK]
-  set deficit [expr {$mean - $limit / 2 - [clock_arrival $register]}]
+  set deficit [expr {$mean - $limit / 2 - [dict get $arrival_of $register]}]
+  if {[is_gate $register]} {
+    set below [lmap inst [registers_below $register $arrival_of] {dict get $arrival_of $inst}]
+    if {[llength $below]} {
+      set centre [expr {([dict get $arrival_of $register] + [tcl::mathfunc::max {*}$below]) / 2}]
+      set deficit [expr {min($deficit, $mean - $centre)}]
+    }
+  }
+  if {$deficit < 0.06} {
+    continue
+  }
   set net [$clock_pin getNet]
   dict lappend deficits $net [list $clock_pin $deficit]
 }
@@ -236,7 +347,7 @@ dict for {net members} $deficits {
   set y [expr {$sum_y / [llength $members]}]
   set input $net
   for {set stage 0} {$stage < $count} {incr stage} {
-    set name "clkport_${strings}_$stage"
+    set name "clkport_${pass}_${strings}_$stage"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -256,6 +367,6 @@ dict for {net members} $deficits {
 }
 global_connect
 detailed_placement
-puts "Port registers: [dict size $levers] late groups, $moved moved to earlier clock nets, $taps on taps of their own, $delayed early registers behind $strings strings of buffers"
+puts "Pass $pass: [dict size $levers] late groups, $moved moved to earlier clock nets, $taps on taps of their own, $delayed early registers behind $strings strings of buffers"
 
-save_stage 4_0_ports
+save_stage [expr {$::env(PORT_PASS) == 1 ? "4_0_ports_1" : "4_0_ports"}]

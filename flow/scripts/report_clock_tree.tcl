@@ -105,8 +105,12 @@ foreach branch [lsort [dict keys $by_branch]] {
 # Port registers
 # ---------------------------------------------------------------
 
-puts $report "\nPort registers (deviation: largest distance from the mean)"
-puts $report [format "%-8s %-6s %7s %8s %8s %8s %9s" Clock Corner Pins Minimum Mean Maximum Deviation]
+# As the clocks check counts it: the mean is over every register of the
+# clock, and the deviation is the port registers' largest distance from
+# it (run 15 measured the port registers against their own mean, which
+# was 0.40 ns later than the clock's at sign-off)
+puts $report "\nPort registers (deviation: largest distance from the mean over every register of the clock)"
+puts $report [format "%-8s %-6s %7s %8s %8s %8s %9s %9s %7s" Clock Corner Pins Minimum Maximum "Port mean" "Clock mean" Deviation "Over 0.5"]
 foreach clock {clk clk_bus} {
   set registers [port_registers $clock]
   set slow {}
@@ -119,9 +123,16 @@ foreach clock {clk clk_bus} {
     }
   }
   foreach corner {slow fast} {
-    lassign [statistics [set $corner]] count minimum mean maximum
-    puts $report [format "%-8s %-6s %7d %8.3f %8.3f %8.3f %9.3f" $clock $corner $count $minimum $mean $maximum \
-      [expr {max($maximum - $mean, $mean - $minimum)}]]
+    lassign [statistics [set $corner]] count minimum port_mean maximum
+    lassign [statistics [dict get $by_clock "$clock $corner"]] - - mean -
+    set over 0
+    foreach arrival [set $corner] {
+      if {abs($arrival - $mean) > 0.5} {
+        incr over
+      }
+    }
+    puts $report [format "%-8s %-6s %7d %8.3f %8.3f %9.3f %9.3f %9.3f %7d" $clock $corner $count $minimum $maximum \
+      $port_mean $mean [expr {max($maximum - $mean, $mean - $minimum)}] $over]
   }
 }
 
