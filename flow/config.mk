@@ -125,6 +125,12 @@ export ECO_ROUNDS            = 2
 export ECO_SETUP_MARGIN      = 0.1
 export ECO_ELECTRICAL_MARGIN = 15
 
+# Then up to two checks of the last routing against its own extraction,
+# with its capacitance scaled 5% above sign-off's, each rerouting only
+# the nets that it repairs
+export ECO_CHECK_ROUNDS      = 2
+export ECO_CHECK_MARGIN      = 1.05
+
 # Each macro clock leads its interface registers at the slow corner, and
 # is tapped from the root tree that far ahead, plus its gate's delay
 export MACRO_CLOCK_LEAD     = 1.5

@@ -26,7 +26,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # against the repair.
 remove_fillers
 define_process_corner -ext_model_index 0 X
-set route_options [list -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] -verbose 1]
+set ::route_options [list -output_drc [file join $::env(FLOW_REPORTS) 7_eco_drc.rpt] -verbose 1]
 
 # Repair sizes against the placement estimate and can leave a net that the
 # extraction puts over a limit (12 capacitance pins and one macro pin's
@@ -91,6 +91,79 @@ proc repair_extracted_electrical {} {
     global_connect
   }
   puts "Extracted electrical repair: [dict size $drivers] nets, $sized drivers sized up, $buffered buffered"
+  return [dict size $drivers]
+}
+
+# Masters and places of every instance, to find what a repair changed
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+# Only new and resized cells may move: the rest are locked while the
+# placement is legalized
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The nets of every new, resized or moved cell lose their wires and are
+# routed again, with the antenna rounds, after 'global_route
+# -start_incremental' has been given before the changes
+proc reroute_changed {before label} {
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    if {[dict exists $before $name]} {
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$label: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute"
+
+  global_route -end_incremental
+  detailed_route {*}$::route_options
+
+  # Rerouted long nets can break the antenna ratio again
+  for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS)} {incr antenna_round} {
+    if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+      break
+    }
+    puts "$label, antenna round $antenna_round"
+    global_connect
+    detailed_route {*}$::route_options
+  }
 }
 set eco_drive_buffers 0
 
@@ -123,10 +196,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   report_stage_slack "Round $round, before repair"
 
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [instance_state]
 
   global_route -start_incremental
 
@@ -147,65 +217,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
     report_stage_slack "Round $round, pass $pass, after timing repair"
 
-    # Only new and resized cells may move: the rest are locked while the
-    # placement is legalized
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-          && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    legalize_changed $before
     report_stage_slack "Round $round, pass $pass, legalized"
   }
 
-  # Touched nets
-  set touched [dict create]
-  set added 0
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    if {[dict exists $before $name]} {
-      incr changed
-    } else {
-      incr added
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched $net 1
-      }
-    }
-  }
-  foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO round $round: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute"
+  reroute_changed $before "ECO round $round"
+}
 
-  # Routing
-  global_route -end_incremental
-  detailed_route {*}$route_options
+# ---------------------------------------------------------------
+# Electrical check of the last routing
+# ---------------------------------------------------------------
 
-  # Rerouted long nets can break the antenna ratio again
-  for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS)} {incr antenna_round} {
-    if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
-      break
-    }
-    puts "Round $round, antenna round $antenna_round"
-    global_connect
-    detailed_route {*}$route_options
+# The last round's routing is checked against its own extraction, read
+# with ECO_CHECK_MARGIN over sign-off's scaling, so that what a reroute
+# adds stays under the limits. Run 15 left two pins at 303.6 and 305.6 fF
+# (at most 300) from routing that no stage had checked. Nets over get
+# their drivers sized up or buffered, and only those nets are rerouted.
+for {set check 1} {$check <= $::env(ECO_CHECK_ROUNDS)} {incr check} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set check_spef [file join $::env(FLOW_RESULTS) 7_eco_check$check.spef]
+  write_spef $check_spef
+  estimate_parasitics -placement
+  read_spef_corners $check_spef $::env(ECO_CHECK_MARGIN)
+  report_stage_slack "Electrical check $check, extracted with margin $::env(ECO_CHECK_MARGIN)"
+  set before [instance_state]
+  global_route -start_incremental
+  if {![repair_extracted_electrical]} {
+    global_route -end_incremental
+    break
   }
+  legalize_changed $before
+  reroute_changed $before "Electrical check $check"
 }
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
 

@@ -43,8 +43,11 @@ proc load_stage {name} {
 # by 1.12 and the fast corner with 0.88, through the SPEF's unit line. A
 # flow stage that reads the extraction unscaled timed setup with 12% less
 # wire load than sign-off (run 08), so each corner gets a scaled copy.
-proc read_spef_corners {spef} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+# A margin above 1 scales both corners further, for a check that keeps
+# room for what a later routing change takes.
+proc read_spef_corners {spef {margin 1.0}} {
+  foreach {corner base} {slow 1.12 fast 0.88} {
+    set scale [expr {$margin == 1.0 ? $base : [format %.4f [expr {$base * $margin}]]}]
     set scaled [file rootname $spef]_$corner.spef
     set source [open $spef]
     set target [open $scaled w]
