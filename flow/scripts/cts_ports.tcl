@@ -142,6 +142,26 @@ proc registers_below {gate arrival_of} {
   return $found
 }
 
+# Port registers below a gate, through its buffers and the gates below it
+proc registers_deep {gate arrival_of} {
+  set found {}
+  foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[dict exists $arrival_of $inst]} {
+        lappend found $inst
+      }
+      if {[is_gate $inst]} {
+        lappend found {*}[registers_deep $inst $arrival_of]
+      }
+    }
+  }
+  return $found
+}
+
 # Only a gate with no other gate below it moves as a whole. The register
 # file's gate moved with the registers right below it took the 16 gates
 # further down 0.7 ns earlier than their own moves had aimed for, in a
@@ -179,12 +199,16 @@ foreach register $registers arrival $arrivals {
       set lever [$gate findITerm CLK]
       set group $gate_group
     }
-    if {![dict exists $levers $lever]} {
-      set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
-      set excess [expr {min($centre - $mean, $arrival - $mean)}]
-      if {$excess >= 0.05} {
-        dict set levers $lever $excess
-      }
+    set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
+    set excess [expr {min($centre - $mean, $arrival - $mean)}]
+    # A group already centred and still wider than the window leaves its
+    # late registers to move on their own, within the gate's subtree
+    if {$excess < 0.05 && $lever ne $clock_pin} {
+      set lever $clock_pin
+      set excess [expr {$arrival - $mean}]
+    }
+    if {$excess >= 0.05 && (![dict exists $levers $lever] || [dict get $levers $lever] < $excess)} {
+      dict set levers $lever $excess
     }
   } elseif {$arrival < $mean - $limit} {
     lappend early $register
@@ -196,8 +220,10 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Earlier net of the pin's own gated branch, within reach and 0.25 ns of
-# the target, that has a load to spare under the fanout limit of 8. Only
+# Earlier net of the pin's own gated branch, within reach, nearest the
+# target and no more than 0.25 ns before it, that has a load to spare
+# under the fanout limit of 8. Where no net comes within 0.25 ns of the
+# target, the nearest earlier one still takes part of the excess. Only
 # tree buffers qualify: a far register on a clock gate's own output
 # arrived 0.9 ns later than estimated (run 12). The port step's own
 # buffers do not: a tap fed from another tap 400 um away left a clock
@@ -225,7 +251,7 @@ proc earlier_net {lever target reach} {
     # About 0.05 ns for the driver's extra load and 0.05 ns per 100 um
     set estimate [expr {[driver_arrival $net] + 0.05 + 0.0005 * [microns $distance]}]
     set error [expr {abs($estimate - $target)}]
-    if {$estimate < $current - 0.05 && $error < 0.25 && $error < $best_error} {
+    if {$estimate < $current - 0.05 && $estimate > $target - 0.25 && $error < $best_error} {
       set best $net
       set best_error $error
       set ::chosen_estimate $estimate
@@ -260,7 +286,7 @@ proc tap_net {lever target reach} {
     # The tap buffer adds about 0.12 ns
     set estimate [expr {[driver_arrival $net] + 0.17 + 0.0005 * [microns $distance]}]
     set error [expr {abs($estimate - $target)}]
-    if {$estimate < $current - 0.05 && $error < 0.25 && $error < $best_error} {
+    if {$estimate < $current - 0.05 && $estimate > $target - 0.25 && $error < $best_error} {
       set best $net
       set best_error $error
       set ::chosen_estimate $estimate
@@ -275,6 +301,7 @@ set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
 proc lever_name {lever} {
   return "[[$lever getInst] getName]/[[$lever getMTerm] getName]"
 }
+set parents_moved [dict create]
 dict for {lever excess} $levers {
   set target [expr {[pin_arrival $lever] - $excess}]
   set net [earlier_net $lever $target $reach]
@@ -286,7 +313,46 @@ dict for {lever excess} $levers {
     incr moved
     continue
   }
+  # A tap up to three times the reach away, where none is nearer: the
+  # bus FIFO's gate in the die's corner found its nearest fitting delay
+  # buffer 672 um away in a trial on run 15's tree
   set net [tap_net $lever $target [expr {2 * $reach}]]
+  if {$net eq ""} {
+    set net [tap_net $lever $target [expr {3 * $reach}]]
+  }
+  # A gate with nothing early enough in its branch moves its parent gate,
+  # a block gate such as the BIST's, with every port register below the
+  # parent centred on the mean
+  if {$net eq "" && [is_gate [$lever getInst]]} {
+    set parent [driver_of [gate_net $lever]]
+    if {$parent ne "" && [is_gate $parent] && ![string match "u_clock_ctrl.*" [$parent getName]]
+        && ![dict exists $parents_moved $parent]} {
+      dict set parents_moved $parent 1
+      set group [lmap inst [registers_deep $parent $arrival_of] {dict get $arrival_of $inst}]
+      if {[dict exists $arrival_of $parent]} {
+        lappend group [dict get $arrival_of $parent]
+      }
+      set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
+      # Only a parent whose port registers fit the window together: the
+      # register file's gate, with 701 port registers below it over 1.5 ns,
+      # took its gates' own moves along in the same trial
+      set span [expr {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]}]
+      if {$centre - $mean >= 0.05 && $span <= 2 * $limit} {
+        set lever [$parent findITerm CLK]
+        set target [expr {[pin_arrival $lever] - ($centre - $mean)}]
+        set net [earlier_net $lever $target $reach]
+        if {$net ne ""} {
+          puts [format "Move %s from %.3f ns to %s, target %.3f ns, estimate %.3f ns" [lever_name $lever] \
+            [pin_arrival $lever] [$net getName] $target $::chosen_estimate]
+          $lever disconnect
+          $lever connect $net
+          incr moved
+          continue
+        }
+        set net [tap_net $lever $target [expr {3 * $reach}]]
+      }
+    }
+  }
   if {$net eq ""} {
     puts [format "No net for %s at %.3f ns, target %.3f ns" [lever_name $lever] [pin_arrival $lever] $target]
     continue
