@@ -1221,12 +1221,23 @@ branch, or to a tap buffer fed from one, and an early one is delayed by
 a string of buf_2 that it shares with the other early registers of its
 clock net (``flow/scripts/cts_ports.tcl``). Behind a fine-grain gate
 with no other gate below it, the gate's clock input moves instead, by
-as much as centres the gate's port registers, and the gate itself where
-it is one, on the mean. A gate that is a port register is delayed no
-further than that centring allows. Tap buffers are fed from tree
-buffers only, never from another tap. The step runs twice, each pass in
-a session of its own, so that the second pass corrects what the first
-one's estimates missed. The ungated registers thus
+as much as centres the gate's port registers on the mean. Clock gates
+are not registers to the clocks check, neither in the mean nor among the
+port registers (876 port registers of clk at run 15's sign-off, where
+the flow had counted 880 with four fine-grain gates whose enables an
+input reaches), and the flow counts them the same way. Where nothing in the gate's branch is early
+enough, its parent block gate moves instead (the BIST's), if the port
+registers below the parent fit the window together. A net that no
+candidate brings within 0.25 ns of the target still takes the nearest
+earlier one, and a tap may be fed from up to three times the reach
+(300 um) away. Late registers of a group that is already centred move on
+their own within the gate's subtree. Tap buffers are fed from
+tree buffers only, never from another tap. The step runs twice, each
+pass in a session of its own, so that the second pass corrects what the
+first one's estimates missed. On run 15's tree, with the placement
+estimate, the port registers then lie within 0.659 ns of the clock's
+mean at the slow corner (5 of 880 beyond 0.5 ns) and within 0.241 ns at
+the fast corner. The ungated registers thus
 reach the gated ones' latency through the builder's delay strings.
 Building the ungated root like a gated branch, with no delay string,
 remains open.

@@ -86,11 +86,12 @@ set limit     [expr {double($::env(PORT_SKEW_LIMIT))}]
 set reach     [dbu $::env(PORT_SKEW_REACH)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 
-# Mean clock arrival over every register of the clock, macros aside
+# Mean clock arrival over every register of the clock, macros and clock
+# gates aside, as the clocks check takes it
 set every {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"} {
+  if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL" || [clock_gate $inst]} {
     continue
   }
   set pin [get_pins "[$inst getName]/CLK"]
@@ -179,8 +180,8 @@ proc leaf_gate {gate} {
 
 # Clock pins to move, each with the time to take off. A late register's
 # own clock pin moves, or its fine-grain gate's clock input, which takes
-# every register below the gate along, and the gate too where it is a
-# port register itself. The move centres that group on the mean: taking
+# every register below the gate along. The move centres the gate's port
+# registers on the mean: taking
 # the latest register to the mean left the others up to 1 ns early in a
 # trial on run 15's tree.
 set levers [dict create]
@@ -192,12 +193,8 @@ foreach register $registers arrival $arrivals {
     set lever $clock_pin
     set gate [driver_of [gate_net $clock_pin]]
     if {$gate ne "" && [is_gate $gate] && ![string match "u_clock_ctrl.*" [$gate getName]] && [leaf_gate $gate]} {
-      set gate_group [lmap below [registers_below $gate $arrival_of] {dict get $arrival_of $below}]
-      if {[dict exists $arrival_of $gate]} {
-        lappend gate_group [dict get $arrival_of $gate]
-      }
       set lever [$gate findITerm CLK]
-      set group $gate_group
+      set group [lmap below [registers_below $gate $arrival_of] {dict get $arrival_of $below}]
     }
     set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
     set excess [expr {min($centre - $mean, $arrival - $mean)}]
@@ -329,9 +326,6 @@ dict for {lever excess} $levers {
         && ![dict exists $parents_moved $parent]} {
       dict set parents_moved $parent 1
       set group [lmap inst [registers_deep $parent $arrival_of] {dict get $arrival_of $inst}]
-      if {[dict exists $arrival_of $parent]} {
-        lappend group [dict get $arrival_of $parent]
-      }
       set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
       # Only a parent whose port registers fit the window together: the
       # register file's gate, with 701 port registers below it over 1.5 ns,
@@ -376,21 +370,10 @@ dict for {lever excess} $levers {
 # Early registers that share a clock net get one string of buffers
 # together, about 0.12 ns each at the slow corner, enough to reach the
 # mean less the limit
-# A fine-grain gate that is a port register itself takes its port
-# registers along, so it is delayed no further than keeps the latest of
-# them inside the limit (in run 15 a string of seven buffers on such a
-# gate pushed 67 registers 0.6 ns late).
 set deficits [dict create]
 foreach register $early {
   set clock_pin [$register findITerm CLK]
   set deficit [expr {$mean - $limit / 2 - [dict get $arrival_of $register]}]
-  if {[is_gate $register]} {
-    set below [lmap inst [registers_below $register $arrival_of] {dict get $arrival_of $inst}]
-    if {[llength $below]} {
-      set centre [expr {([dict get $arrival_of $register] + [tcl::mathfunc::max {*}$below]) / 2}]
-      set deficit [expr {min($deficit, $mean - $centre)}]
-    }
-  }
   if {$deficit < 0.06} {
     continue
   }

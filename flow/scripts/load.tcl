@@ -129,6 +129,9 @@ proc interface_registers {macro} {
 # counts them: every check that a non-clock input reaches (rst_n's
 # recovery into the register file among them) and every register that
 # drives an output. rst_bus_n is timed by a maximum delay and left out.
+# Clock gates are not registers there: run 15's sign-off counted 876
+# port registers of clk where this procedure had counted 880, the four
+# fine-grain gates whose enables an input reaches.
 proc port_registers {clock} {
   set registers [dict create]
   set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports rst_bus_n]]
@@ -146,7 +149,17 @@ proc port_registers {clock} {
       dict set registers [sta::sta_to_db_inst [$pin instance]] 1
     }
   }
-  return [dict keys $registers]
+  set found {}
+  foreach register [dict keys $registers] {
+    if {![clock_gate $register]} {
+      lappend found $register
+    }
+  }
+  return $found
+}
+
+proc clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
 
 proc report_stage_slack {label} {

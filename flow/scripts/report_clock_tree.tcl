@@ -73,7 +73,7 @@ puts $report "Arrivals in ns: late at the slow corner, early at the fast corner"
 set by_clock  [dict create]
 set by_branch [dict create]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [clock_gate $inst]} {
     continue
   }
   lassign [clock_arrivals $inst] slow fast
