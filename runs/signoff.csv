@@ -12,7 +12,7 @@ vcat_ddc,bench_power_to_ns,4.13011e+06
 vcat_ddc,cell_area_um2,1.32378e+06
 vcat_ddc,core_area_um2,7.76712e+06
 vcat_ddc,die_area_um2,8.06623e+06
-vcat_ddc,excepted_endpoints,931
+vcat_ddc,excepted_endpoints,935
 vcat_ddc,exceptions,23
 vcat_ddc,hold_slack_ns,0.037581
 vcat_ddc,max_delays_ns,57.468
