@@ -21,6 +21,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 13    (5)     ECO          +0.096    0          +0.031   0          0     48,926      808,589
 15    2a6970d ECO          -0.107    -0.332     +0.048   0          0     48,926      --
 16    (6)     ECO          +0.114    0          +0.100   --         --    48,926      --
+19    1381ab5 ECO          +0.117    0          +0.038   0          0     48,926      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -50,8 +51,12 @@ extraction (not committed), 6 threads. The figures are the first round's
 repair before its reroute; the stage had no sign-off run. Run 14, the
 same command as run 15 on commit 053ddd4, was stopped in detailed routing.
 
-Runs 08, 12 and 15 are ``make signoff`` in a clean clone of their commit. Its figures
-are sign-off's slack group on the ECO stage's database.
+Runs 08, 12, 15 and 19 are ``make signoff`` in a clean clone of their
+commit. Their figures are sign-off's slack group on the ECO stage's
+database (run 19: the sign-off run of commit 7beabb5 on its views, see
+its record). Runs 17 and 18, the same command on commits 2e8da15 and
+345f8fa, were stopped in detailed routing, since their placement and
+tree equal run 19's and only the port step differed.
 
 Run 05's timing figures are sign-off's timing group on the routed
 database before the ECO (setup and hold at the slow corner). Its overflow
@@ -98,3 +103,8 @@ Records:
   checkout of 2a6970d, the views of release 1.0, its whole sign-off run,
   the recorded figures and the causes of the three misses (pictures
   ``15_route.png`` and ``15_clock_tree.png``).
+* ``19_clean_checkout_signoff.rst``: ``make signoff`` from a clean
+  checkout of 1381ab5, the views of release 1.1: the port step measured
+  as the clocks check measures, the ECO's electrical check of its last
+  routing, and the sign-off and release runs on its views (pictures
+  ``19_route.png`` and ``19_clock_tree.png``).
