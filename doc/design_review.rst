@@ -324,7 +324,14 @@ Severity is as in section 1. The findings are listed below.
        share), so that routing moves them together.
      - sign-off clocks check (port skew, slow and fast) on the ECO
        database, report_clock_tree.tcl on the extracted SPEF
-     - open
+     - met in run 19 without a step after routing. Part of the widening
+       measured up to run 15 was the offset between the port registers'
+       own mean, which the flow measured against, and the clock's mean
+       over every register, which sign-off measures against (0.40 ns in
+       run 15). Measured against the clock's mean, routing moved the
+       largest distance from 0.368 to 0.438 ns (own report), and
+       sign-off read 0.417, 0.259 and 0.210 ns at the slow, typical and
+       fast corners
    * - C4
      - M
      - Sections 8.2 and 11.1 put the enable flip-flops on the gates'

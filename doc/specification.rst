@@ -1118,20 +1118,22 @@ Full load rises by 1.38 mW, of which 0.86 mW is flip-flop clock-pin
 power and 0.28 mW the clock gates and their nets, because every member
 and group is in use there and the added gates pass every edge.
 
-Release 1.0 is the layout of run 15, ``make signoff`` from a clean
-checkout of commit 2a6970d with this RTL, signed with the configuration
-of commit 36b47c6. It is not signed off: setup, rst_n recovery,
-capacitance on two pins and port skew are open (``signoff/pending``).
-The routed layout gives the figures below.
+Release 1.0 was the layout of run 15 (commit 2a6970d), signed with the
+configuration of commit 36b47c6, and was not signed off. Release 1.1 is
+the layout of run 19, ``make signoff`` from a clean checkout of commit
+1381ab5 with this RTL, signed with the configuration of commit 870de4a,
+which adds recorded figures only. It is signed off: ``make signoff`` at that commit ended
+SIGNOFF PASS on run 19's views. The routed layout gives
+the figures below.
 
 =========================================== ===============================
-Figure                                      Run 15
+Figure                                      Run 19
 =========================================== ===============================
 Logic cells, buffers and ties excluded      48,926
-Cell area after the ECO (sign-off)          1.324 mm2
-Utilization with tree, repair and ECO cells 57.82%
+Cell area after the ECO (sign-off)          1.319 mm2
+Utilization with tree, repair and ECO cells 57.76%
 Wire length                                 7.03 m
-Power at full load, typical corner          66.39 mW
+Power at full load, typical corner          66.43 mW
 =========================================== ===============================
 
 11 Clocking and Timing Budgets
@@ -1198,7 +1200,9 @@ after uncertainty gives a mean insertion delay of at most
 2.0 ns at the fast corner. The tree of run 11's chosen settings reads
 5.35 ns at the slow corner and 2.15 ns at the fast corner, as mean
 derated arrivals over every register of clk with the fitted wire values,
-so it is over the budget by about 0.35 ns at the slow corner. The clocks
+so it is over the budget by about 0.35 ns at the slow corner. The signed
+database of run 19 reads 5.168 ns at the slow corner and 2.034 ns at the
+fast corner with its extraction (own clock report), still 0.17 ns over. The clocks
 check of sign-off holds every register on a port path within 0.5 ns of
 the clock's mean arrival at each corner, the mean being taken over every
 register that the clock reaches, and every port budget of section 11.4
@@ -1234,10 +1238,12 @@ earlier one, and a tap may be fed from up to three times the reach
 their own within the gate's subtree. Tap buffers are fed from
 tree buffers only, never from another tap. The step runs twice, each
 pass in a session of its own, so that the second pass corrects what the
-first one's estimates missed. On run 15's tree, with the placement
-estimate, the port registers then lie within 0.659 ns of the clock's
-mean at the slow corner (5 of 880 beyond 0.5 ns) and within 0.241 ns at
-the fast corner. The ungated registers thus
+first one's estimates missed. At the tree stage of run 19, with the
+placement estimate, the port registers then lie within 0.368 ns of the
+clock's mean at the slow corner and within 0.159 ns at the fast corner
+(own clock report). Sign-off measured 0.417, 0.259 and 0.210 ns at the
+slow, typical and fast corners on run 19's signed views, against 1.524,
+1.000 and 0.714 ns on run 15's. The ungated registers thus
 reach the gated ones' latency through the builder's delay strings.
 Building the ungated root like a gated branch, with no delay string,
 remains open.
