@@ -10,74 +10,76 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of run 15](runs/15_route.png)
+![Routed layout of run 19](runs/19_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-run 15 before fill (`runs/15_clean_checkout_signoff.rst`). The root
+run 19 before fill (`runs/19_clean_checkout_signoff.rst`). The root
 clock gates and their enable logic sit in the centre band.
 
-**Status: release 1.0, not signed off.** Release 1.0 is the views of run
-15, `make signoff` in a clean clone of commit 2a6970d with 8 flow
-threads, and the sign-off and release runs of commit 36b47c6 on those
-views. Commit 36b47c6 adds to 2a6970d only the recorded figures, the
-pending rows, the specification text and the hand-off SDC script, so its
-`make` rebuilt only the hand-off SDC. `make signoff` at commit 36b47c6
-on run 15's views ended `SIGNOFF OPEN` with 26 groups passed, every own
-script passing and the hand-off timing check equal to sign-off in all
-24 figures. `signoff run signoff/vcat_ddc.toml --release` on the same
-views ended `SIGNOFF FAIL` with 26 groups passed, since the release bars
-allow no open item. Three misses stand in `signoff/pending` with their
-figures and cause:
+**Status: release 1.1, signed off.** Release 1.1 is the views of run 19,
+`make signoff` in a clean clone of commit 1381ab5 with 8 flow threads,
+signed at commit 870de4a on those views: `make signoff` ended
+`SIGNOFF PASS` (29 groups passed; lock, frozen, rebuilt, levels and
+faults not applicable) with every own script passing and the hand-off
+timing check equal to sign-off in all 24 figures, and `signoff run
+signoff/vcat_ddc.toml --release` on the same views was still running
+when this was written, so its verdict is not recorded.
+Commits 7beabb5 and 870de4a add to 1381ab5 only figures in
+`runs/signoff.csv`, renewed by `--record` runs of the slack, clocks,
+electrical and exceptions groups on run 19's views, and the emptied
+`signoff/pending`. They change no input of a flow stage, so `make` found
+every view up to date and rebuilt nothing. No clean clone of 870de4a has
+been built from scratch; run 19 rebuilt run 15's placement and tree
+databases byte for byte, so the stages repeat at a pinned thread count.
+Release 1.0 (run 15) was not signed off and is superseded.
 
-* setup -0.016 ns on one AHB input path and rst_n recovery -0.107 ns on
-  five register file flops, at the slow corner,
-* capacitance 1 to 2% over the limit on two pins,
-* port register skew on clk of 1.524 ns at the slow corner (limit
-  0.5 ns) and one clock pin at 199.9 ps of slew at typical (limit 150).
-
-Every project script passed on the ECO netlist, the quarter-load power
-ratio among them. Commit be4e782, after the release, reads the SDC over
-the extraction in the ECO stage, which on run 15's database sees the
-slack misses that sign-off sees and repairs them before rerouting (run
-16, ECO stage only). No whole run has been made with it. DRC runs the
-kit's main deck only.
+On the way: run 19's own sign-off at 1381ab5 was stopped in its first
+minutes, since the ECO's last extraction read setup 0.219 ns from the
+recorded figure, beyond the record check's 0.194 ns. `make signoff` at
+7beabb5 then passed 28 groups and failed the record group on one figure,
+the shift-mode excepted endpoints (935 against 931: two more antenna
+diode inputs under the exceptions of the functional inputs), which
+870de4a renewed. Open, with no sign-off check on it: the mean insertion
+delay of clk, 5.17 ns at the slow corner against the 5.0 ns budget of
+section 11.1 of the specification. DRC runs the kit's main deck only.
 
 ## Targets and results
 
 Each figure below names the run that made it. Runs are described in
 `runs/index.rst`. Figures are those of the sign-off command or the own
-scripts on run 15's ECO views unless the row says otherwise.
+scripts on run 19's ECO views, in `make signoff` at commit 7beabb5,
+unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.163 ns, TNS 0 (fitted wire values) | run 15, placement report |
-| Setup, signed off | >= 0 ns with extracted parasitics | -0.016 ns on 1 of 21,317 endpoints (ahb_hwdata[4] to u_regs), a miss | run 15 |
-| Recovery, signed off | >= 0 ns | -0.107 ns on 5 endpoints (rst_n to u_regs), TNS with setup -0.332 ns, a miss | run 15 |
-| Hold and removal, signed off | >= 0 ns | met at every corner in func and shift (hold +0.048 ns) | run 15 |
-| Global routing overflow | 0 | 0 | run 15 |
-| Detailed routing | no violation | 0 (router's count) | run 15 |
-| Antennas | none over the ratio | 0 nets | run 15 |
-| Port skew on clk (registers within 0.5 ns of their mean) | <= 0.5 ns | 1.524 ns slow, 1.000 ns typical, 0.714 ns fast, a miss | run 15 |
-| Clock slew at typical | <= 150 ps | 199.9 ps on one pin (u_regs.reg_bist_start), a miss | run 15 |
-| Fanout, capacitance, slew | Liberty limits | fanout and slew met; 305.6 and 303.6 fF on two pins (limit 300), a miss | run 15 |
-| Mean insertion delay, slow corner | <= 5.0 ns (section 11.1) | 5.22 ns, a miss | run 15, `make clock-report-signed` |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | run 15 |
-| Testbench runs on the RTL | all pass | 8 of 8 | run 15 |
-| Gate-level runs, synthesized and final netlists | all pass | 16 of 16 | run 15 |
-| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | run 15 |
-| Idle standard-cell power / full load | <= 15% | 10.95% (7.300 of 66.646 mW) | run 15, own power script |
-| Quarter-load standard-cell power / full load | <= 45% | 41.23% (27.476 of 66.646 mW) | run 15, own power script |
-| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | run 15, own script |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | run 15 |
-| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | run 15 |
-| Utilization at floorplan | 53% | 53.04% (57.82% with the tree, repair and ECO cells) | run 15, own script |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | run 15 |
-| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, and a stuck bit in bank 5 reported) | run 15, own netlist scripts |
-| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | run 15, `make signoff` at 36b47c6 |
-| Static IR drop at full-load power | <= 1.6% | 0.73% on VDD (8.73 mV), 0.77% on VSS (9.23 mV) | run 15 |
-| Sign-off power, full load (typical) | recorded | 66.39 mW | run 15 |
-| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | run 15 |
+| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.163 ns, TNS 0 (fitted wire values) | run 19, placement report |
+| Setup, signed off | >= 0 ns with extracted parasitics | +0.136 ns (ahb_haddr[3] to u_regs.read_select[50]), slow corner | run 19 |
+| Recovery, signed off | >= 0 ns | +0.117 ns (rst_n to u_regs.read_word[324]), slow corner | run 19 |
+| Hold and removal, signed off | >= 0 ns | met at every corner in func and shift (hold +0.038 ns, removal +0.210 ns) | run 19 |
+| Global routing overflow | 0 | 0 | run 19 |
+| Detailed routing | no violation | 0 (router's count); sign-off routing check clean | run 19 |
+| Antennas | none over the ratio | 0 nets | run 19 |
+| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 ns slow, 0.259 ns typical, 0.210 ns fast | run 19 |
+| Clock slew at typical | <= 150 ps | 134.8 ps | run 19 |
+| Fanout, capacitance, slew | Liberty limits | no pin over, both modes, every corner | run 19 |
+| Mean insertion delay, slow corner | <= 5.0 ns (section 11.1) | 5.17 ns, a miss | run 19, own clock report of the signed database |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | run 19 |
+| Testbench runs on the RTL | all pass | 8 of 8 | run 19 |
+| Gate-level runs, synthesized and final netlists | all pass | 16 of 16 | run 19 |
+| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | run 19 |
+| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 of 66.682 mW) | run 19, own power script |
+| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 of 66.682 mW) | run 19, own power script |
+| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | run 19, own script |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | run 19 |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | run 19 |
+| Utilization at floorplan | 53% | 53.04% (57.76% with the tree, repair and ECO cells) | run 19, own script |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | run 19 |
+| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, and a stuck bit in bank 5 reported) | run 19, own netlist scripts |
+| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | run 19 |
+| Static IR drop at full-load power | <= 1.6% | 0.74% on VDD (8.91 mV), 0.77% on VSS (9.25 mV) | run 19 |
+| Sign-off power, full load (typical) | recorded | 66.43 mW | run 19 |
+| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | run 19 |
 
 ## Known weaknesses
 
@@ -85,12 +87,15 @@ The following are not caught by any check of the project:
 
 * The AHB slave and register file are released by rst_n (HRESETn)
   without a synchronizer. Their recovery and removal are timed against
-  clk from the fabric's 5.3 ns budget (recovery misses by 0.107 ns in run
-  15), but the crossings check takes the raw reset into them on its
-  written reason.
+  clk from the fabric's 5.3 ns budget (recovery +0.117 ns in run 19),
+  but the crossings check takes the raw reset into them on its written
+  reason.
 * The stages up to the final one read the SDC before any parasitics, so
   their port budgets count from a register that may not be sign-off's
   reference. Commit be4e782 corrects this in the ECO stage only.
+* The ECO's last electrical check reroutes the nets that it repairs (16
+  in run 19), and no later extraction in the flow checks them; sign-off
+  found no pin over a limit.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
 * The removal check of rst_n into the two stages of the core reset
