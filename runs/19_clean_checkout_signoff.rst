@@ -209,8 +209,11 @@ hand-off check again on the same views. It ended::
     HANDOFF TIMING PASS
 
 ``signoff run signoff/vcat_ddc.toml --release`` ran beside it on the same
-views and from the same commit; it was still running when this record
-was written, so its verdict is not recorded here.
+views and from the same commit, and ended::
+
+    SIGNOFF PASS vcat_ddc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its record group passed all 25 items against ``runs/signoff.csv``.
 
 The sign-off figures on the views (make signoff at 7beabb5; the run at
 870de4a read the same figures):

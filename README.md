@@ -23,8 +23,8 @@ signed at commit 870de4a on those views: `make signoff` ended
 `SIGNOFF PASS` (29 groups passed; lock, frozen, rebuilt, levels and
 faults not applicable) with every own script passing and the hand-off
 timing check equal to sign-off in all 24 figures, and `signoff run
-signoff/vcat_ddc.toml --release` on the same views was still running
-when this was written, so its verdict is not recorded.
+signoff/vcat_ddc.toml --release` on the same views ended `SIGNOFF PASS`
+under the release bars.
 Commits 7beabb5 and 870de4a add to 1381ab5 only figures in
 `runs/signoff.csv`, renewed by `--record` runs of the slack, clocks,
 electrical and exceptions groups on run 19's views, and the emptied
@@ -32,7 +32,8 @@ electrical and exceptions groups on run 19's views, and the emptied
 every view up to date and rebuilt nothing. No clean clone of 870de4a has
 been built from scratch; run 19 rebuilt run 15's placement and tree
 databases byte for byte, so the stages repeat at a pinned thread count.
-Release 1.0 (run 15) was not signed off and is superseded.
+Release 1.0 (run 15, commit 2a6970d, signed with 36b47c6) was not signed
+off and is superseded.
 
 On the way: run 19's own sign-off at 1381ab5 was stopped in its first
 minutes, since the ECO's last extraction read setup 0.219 ns from the
