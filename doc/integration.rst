@@ -17,8 +17,9 @@ pins.
 Figures below that come from the implementation are those of run 19,
 the run of release 1.1 (the whole build by make signoff from a clean
 clone of commit 1381ab5, and the sign-off runs on its ECO views at
-commits 7beabb5 and 870de4a, which add recorded figures only). Run 19 is signed off:
-make signoff and the release run at 870de4a ended SIGNOFF PASS.
+commits 7beabb5 and 870de4a, which add recorded figures only). Run 19
+is signed off: make signoff and the release run at 870de4a ended
+SIGNOFF PASS.
 
 2 Clocks
 ========

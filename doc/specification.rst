@@ -1122,9 +1122,9 @@ Release 1.0 was the layout of run 15 (commit 2a6970d), signed with the
 configuration of commit 36b47c6, and was not signed off. Release 1.1 is
 the layout of run 19, ``make signoff`` from a clean checkout of commit
 1381ab5 with this RTL, signed with the configuration of commit 870de4a,
-which adds recorded figures only. It is signed off: ``make signoff`` and the release run of
-``signoff`` at that commit ended SIGNOFF PASS on run 19's views. The routed layout gives
-the figures below.
+which adds recorded figures only. It is signed off: ``make signoff``
+and the release run of ``signoff`` at that commit ended SIGNOFF PASS on
+run 19's views. The routed layout gives the figures below.
 
 =========================================== ===============================
 Figure                                      Run 19
