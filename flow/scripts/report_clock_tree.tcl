@@ -72,6 +72,7 @@ puts $report "Arrivals in ns: late at the slow corner, early at the fast corner"
 
 set by_clock  [dict create]
 set by_branch [dict create]
+set by_branch_fast [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" || [clock_gate $inst]} {
     continue
@@ -85,6 +86,7 @@ foreach inst [$block getInsts] {
   dict lappend by_clock  "$clock slow" $slow
   dict lappend by_clock  "$clock fast" $fast
   dict lappend by_branch $branch $slow
+  dict lappend by_branch_fast $branch $fast
 }
 
 puts $report "\nInsertion delay at the registers"
@@ -94,11 +96,13 @@ dict for {key values} $by_clock {
   puts $report [format "%-8s %-6s %7d %8.3f %8.3f %8.3f" {*}$key $count $minimum $mean $maximum]
 }
 
-puts $report "\nInsertion delay by branch, slow corner"
-puts $report [format "%-32s %7s %8s %8s %8s" Branch Pins Minimum Mean Maximum]
-foreach branch [lsort [dict keys $by_branch]] {
-  lassign [statistics [dict get $by_branch $branch]] count minimum mean maximum
-  puts $report [format "%-32s %7d %8.3f %8.3f %8.3f" $branch $count $minimum $mean $maximum]
+foreach {corner table} {slow by_branch fast by_branch_fast} {
+  puts $report "\nInsertion delay by branch, $corner corner"
+  puts $report [format "%-32s %7s %8s %8s %8s" Branch Pins Minimum Mean Maximum]
+  foreach branch [lsort [dict keys [set $table]]] {
+    lassign [statistics [dict get [set $table] $branch]] count minimum mean maximum
+    puts $report [format "%-32s %7d %8.3f %8.3f %8.3f" $branch $count $minimum $mean $maximum]
+  }
 }
 
 # ---------------------------------------------------------------
