@@ -786,9 +786,12 @@ review. Severity is as in section 1, and the findings are listed below.
        flow. Section 11.2 keeps its derivation until then.
      - sign-off slack (hold at the macro inputs, slow and fast), macro
        lead lines of report_cts.tcl
-     - open: the taps are unchanged in run 22, whose ECO
-       extraction holds +0.076 ns at the fast corner over every
-       endpoint; its macro leads were not read
+     - open: the taps are unchanged in run 22. On its ECO database
+       with the ECO's extraction (``make clock-report-signed``) the
+       macro clocks lead their interface registers by 0.66 to 1.59 ns
+       at the slow corner and 0.26 to 0.61 ns at the fast corner, 5 of
+       12 banks under 0.47 ns there, and hold at the macro inputs keeps
+       +0.097 ns at the fast corner and +0.133 ns at the slow corner
    * - D2
      - S
      - The flow's 0.3 ns window for the port registers is not met at
@@ -854,10 +857,12 @@ review. Severity is as in section 1, and the findings are listed below.
        unshared clock path (about 0.39 ns) and the port window, and has
        no row for rst_n, whose recovery into the register file binds
        at 5.3 ns.
-     - None for release 1.2; the AHB and rst_n paths are timed by
-       sign-off from the configured budgets.
+     - Section 11.4 gains a row for rst_n and names the two costs
+       that sign-off takes from the inside time; the AHB and rst_n
+       paths are timed by sign-off from the configured budgets.
      - sign-off slack (setup and recovery, slow)
-     - open: text of section 11.4 unchanged
+     - closed in the text of section 11.4, with run 22's worst
+       recovery path of rst_n as its example
    * - D8
      - M
      - The insertion-delay budget assumes the branches at one target,

@@ -1370,6 +1370,7 @@ out_group,
 out_valid
 out_ready         east     input 4.9 ns      clk              4.51 ns
 ahb_*, irq        north    5.3 ns in and out clk              4.11 ns
+rst_n (release)   north    input 5.3 ns      clk              4.11 ns
 lcas_*            south    output 4.4 ns     clk              5.01 ns
 mbist_*           south    4.4 ns in and out clk              5.01 ns
 scan_in, scan_out south    4.4 ns in and out shift clock      35.2 ns
@@ -1377,6 +1378,24 @@ scan_in, scan_out south    4.4 ns in and out shift clock      35.2 ns
 
 AHB reads take one wait state so that ahb_hrdata and ahb_hreadyout come
 straight from flip-flops, and out_ready reaches only the skid buffer.
+
+rst_n is the fabric's HRESETn (section 7.2), released in step with clk
+within the AHB budget. Its release is timed as recovery into the 701
+flip-flops of the AHB slave and the register file, which it resets
+without a synchronizer, and as removal at the fast corner; into the core
+reset synchronizer its removal is cut, with the proof named beside that
+exception in the functional constraints.
+
+The inside time counts from the register nearest the clock's mean
+arrival, as the port budgets do. Sign-off takes two more costs from it
+that the table leaves out: the 5% late and early derates on the clock
+path that the reference register and the port register do not share,
+about 0.1 ns for each nanosecond of it, and the port register's distance
+from the mean when it is clocked early, up to the 0.5 ns window of
+section 11.1. The north ports, with the least inside time, bear both.
+In run 22 rst_n reached u_regs.overrun_count[95], clocked 0.47 ns before
+the mean, through 3.03 ns of reset buffering, and its recovery kept
++0.055 ns at the slow corner.
 
 11.5 Placement target
 ---------------------

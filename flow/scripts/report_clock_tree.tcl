@@ -141,6 +141,39 @@ foreach clock {clk clk_bus} {
 }
 
 # ---------------------------------------------------------------
+# Macro clock lead
+# ---------------------------------------------------------------
+
+# The lead of each macro clock over the mean clock arrival at its
+# interface registers, late at the slow corner and early at the fast
+# corner, with the worst hold slack at the macro's inputs (section 11.2
+# of the specification counts on a lead at the fast corner)
+puts $report "\nMacro clock lead over the mean arrival at its interface registers (ns)"
+puts $report [format "%-40s %5s %8s %8s %8s %8s %8s %8s" Macro Regs Clk_slow Lead_slw Hold_slw Clk_fast Lead_fst Hold_fst]
+foreach inst [sram_instances] {
+  set name [$inst getName]
+  set inputs [get_pins "$name/A_DIN* $name/A_BM* $name/A_ADDR* $name/A_MEN $name/A_WEN $name/A_REN"]
+  set clock_pins [lmap register [interface_registers $inst] {get_pins "[$register getName]/CLK"}]
+  set fields {}
+  foreach {edge corner} {max slow min fast} {
+    set macro_arrival [get_property [get_pins $name/A_CLK] arrival_${edge}_rise]
+    set total 0.0
+    foreach pin $clock_pins {
+      set total [expr {$total + [get_property $pin arrival_${edge}_rise]}]
+    }
+    set lead [expr {$total / max([llength $clock_pins], 1) - $macro_arrival}]
+    set path [lindex [find_timing_paths -to $inputs -path_delay min -scenes $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+      set hold none
+    } else {
+      set hold [format %.3f [expr {1e9 * [$path slack]}]]
+    }
+    lappend fields [format %.3f $macro_arrival] [format %.3f $lead] $hold
+  }
+  puts $report [format "%-40s %5d %8s %8s %8s %8s %8s %8s" [string map {\\ {}} $name] [llength $clock_pins] {*}$fields]
+}
+
+# ---------------------------------------------------------------
 # Clock cells
 # ---------------------------------------------------------------
 

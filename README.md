@@ -190,7 +190,9 @@ banks (`scripts/selects/`), and `make handoff-check`, which times the
 hand-off views alone in plain OpenSTA sessions and compares every WNS
 and WHS with the sign-off command's. `make clock-report` and
 `make clock-report-signed` report the clock tree of the tree stage and of
-the signed database, `make power-breakdown` splits the power by unit,
+the signed database (insertion delay by clock and by branch at the slow
+and fast corners, the port registers' spread, and
+each macro clock's lead and the hold at its inputs), `make power-breakdown` splits the power by unit,
 clock branch and clock cell, `make power-tree` measures the three
 workloads on a clock-tree database with wires estimated from placement,
 `make branch-paths` lists the timing paths between clock branches and
