@@ -340,13 +340,13 @@ clock-report: $(FLOW_RESULTS)/4_cts.odb
 clock-report-signed: $(FLOW_SIGNED)/vcat_ddc.odb
 	$(call clock_report,$(FLOW_SIGNED)/vcat_ddc.odb,$(FLOW_SIGNED_SPEF),7_clock_tree)
 
-# Picture of the signed database's clock nets, driver to load
 # Routed clock wire by layer, and the share that crosses the macros
 clock-layers: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_layers.py
 	@mkdir -p $(FLOW_REPORTS)
 	python3 flow/scripts/clock_layers.py $(FLOW_SIGNED)/vcat_ddc.def $(ADDITIONAL_LEFS) > $(FLOW_REPORTS)/7_clock_layers.rpt; \
 	  status=$$?; cat $(FLOW_REPORTS)/7_clock_layers.rpt; exit $$status
 
+# Picture of the signed database's clock nets, driver to load
 clock-picture: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_picture.tcl flow/scripts/clock_picture.py
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
 	CLOCK_PICTURE_DB=$(FLOW_SIGNED)/vcat_ddc.odb CLOCK_PICTURE_EDGES=$(FLOW_OBJECTS)/clock_edges.txt \
