@@ -138,14 +138,34 @@ to 0.5 ns. In release 1.1 the register file's registers stood nearer the
 mean. The recovery margin is therefore the lower figure of this
 candidate, and its cause is the port registers' spread.
 
-4. Not checked
+4. Whole sign-off run on the views
+==================================
+
+In the next session, ``signoff run signoff/vcat_ddc.toml -j 6
+--record`` ran on the same ECO views in run 22's clone (commit 52e76d8,
+with ``runs/signoff.csv`` of commit 84fa804 put in first), beside the
+release run of the next record, and took 91 minutes. It ended::
+
+    SIGNOFF PASS vcat_ddc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock group passed (3 of 3). DRC ran 590 rules of the kit's main deck
+with no marker; LVS compared 925,111 instances, 70,776 nets and 272
+ports; the gate-level group passed 16 of 16 runs on the synthesized and
+final netlists; the mutants 27 of 30 (control 18 of 20); static IR drop
+read 0.581% on VDD (6.97 mV) and 0.612% on VSS (7.34 mV), at most 1.6%;
+antennas, routing (0 violations, 6.94 m of wire) and the exceptions
+group passed. Against the figures recorded before it, the run moved
+excepted_endpoints from 935 to 925, timed_endpoints from 51,925 to
+51,922 and wire_length_um from 7.033 to 6.936 m, all within the record
+check's 2%; its 23 figures now stand in ``runs/signoff.csv``.
+
+5. Not checked
 ==============
 
 * The hand-off views and the hand-off timing check were not built, and
-  the whole sign-off run did not run: DRC, LVS, equivalence, gate-level
-  simulation, mutants, IR drop, antennas, routing, the SDC, exception and
-  record groups, and the project's scan, reset and BIST scripts on the
-  netlist are left to the release run.
+  the project's scan, reset and BIST scripts did not run on this
+  netlist; they are left to the release run. The whole sign-off run of
+  section 4 ran only in the next session.
 * The ECO took 70 minutes against run 20's 97, on a machine shared in
   both runs. Run 22 spent 26.7 minutes in four antenna rounds, where run
   20 ran eight, two after each of its four reroutes (7.4 and 6.0 minutes

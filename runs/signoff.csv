@@ -12,7 +12,7 @@ vcat_ddc,bench_power_to_ns,4.13011e+06
 vcat_ddc,cell_area_um2,1.23382e+06
 vcat_ddc,core_area_um2,7.76712e+06
 vcat_ddc,die_area_um2,8.06623e+06
-vcat_ddc,excepted_endpoints,935
+vcat_ddc,excepted_endpoints,925
 vcat_ddc,exceptions,23
 vcat_ddc,hold_slack_ns,0.075895
 vcat_ddc,max_delays_ns,57.468
@@ -20,5 +20,5 @@ vcat_ddc,period_ns,9.708
 vcat_ddc,power_mw,50.4868
 vcat_ddc,setup_slack_ns,0.054721
 vcat_ddc,synth_cells,99695
-vcat_ddc,timed_endpoints,51925
-vcat_ddc,wire_length_um,7.03321e+06
+vcat_ddc,timed_endpoints,51922
+vcat_ddc,wire_length_um,6.93558e+06
