@@ -143,8 +143,8 @@ candidate, and its cause is the port registers' spread.
 
 In the next session, ``signoff run signoff/vcat_ddc.toml -j 6
 --record`` ran on the same ECO views in run 22's clone (commit 52e76d8,
-with ``runs/signoff.csv`` of commit 84fa804 put in first), beside the
-release run of the next record, and took 91 minutes. It ended::
+with ``runs/signoff.csv`` of commit 84fa804 put in first), while run
+23's flow ran beside it, and took 91 minutes. It ended::
 
     SIGNOFF PASS vcat_ddc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
