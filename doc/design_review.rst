@@ -533,9 +533,12 @@ below.
        port step does not hold the AHB input registers at or before the
        mean at the fast corner. Release 1.1 meets hold at every corner
        (+0.038 ns) and setup with +0.136 ns on an AHB input path
-       (ahb_haddr[3] to u_regs.read_select[50], run 19), but no run
-       counts the delay cells that hold repair put on the ahb_* inputs.
-       A count on the views of run 22 will settle it
+       (ahb_haddr[3] to u_regs.read_select[50], run 19). On run 23's
+       ECO netlist, ``make input-hold-cells`` finds 21 hold repair cells
+       in the input cones of the 43 ahb_* inputs that reach a cell, at
+       most 2 on one port (run 22's netlist is the same). The count is
+       known, but with no hold budget in section 11.4 and no fast-corner
+       bound in the port step the row stays open
    * - C9
      - M
      - The hold margins of section 11.2 leave out the 5% derates. At the
@@ -564,8 +567,12 @@ below.
        corner, with hold at the macro inputs of +0.12 and +0.10 ns after
        the tree's repair. Release 1.1 meets hold at every corner
        (+0.038 ns, run 19). In release 1.2 the taps are still chosen
-       right after the builder (finding D1), and run 22's macro leads
-       were not read, so the row stays open
+       right after the builder (finding D1). On run 22's ECO database
+       with its extraction the leads are 0.66 to 1.59 ns at the slow
+       corner and 0.26 to 0.61 ns at the fast corner, and hold at the
+       macro inputs keeps +0.097 ns (``make clock-report-signed``; run
+       23's database is the same). Section 11.2 is unchanged, so the
+       row stays open
    * - C10
      - M
      - Section 11.1 expects the vertical clock routes on Metal2 and
@@ -826,9 +833,12 @@ review. Severity is as in section 1, and the findings are listed below.
      - The cut is to apply to clk's strings only; left for a later
        release, since run 22 was built with it.
      - sign-off clocks (clk_bus port skew) and slack (hold, fast)
-     - open: run 22 was built with the cut on both clocks, and its
-       11 port registers of clk_bus lie 0.326 ns from their clock's mean
-       (own clock report); trial G of run 21 takes them to 0.132 ns
+     - open: runs 22 and 23 were built with the cut on both clocks,
+       and their 11 port registers of clk_bus lie 0.326 ns from their
+       clock's mean (own clock report, ECO extraction). Run 24 took the
+       fix through global routing: 0.132 ns at the tree stage, setup
+       +0.127 ns and overflow 0 at global routing, nothing of clk
+       changed. It is not in release 1.2, which was not built with it
    * - D5
      - M
      - A string aimed below the cut gets no cells, so 22 strings keep

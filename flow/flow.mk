@@ -346,6 +346,12 @@ clock-layers: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_layers.py
 	python3 flow/scripts/clock_layers.py $(FLOW_SIGNED)/vcat_ddc.def $(ADDITIONAL_LEFS) > $(FLOW_REPORTS)/7_clock_layers.rpt; \
 	  status=$$?; cat $(FLOW_REPORTS)/7_clock_layers.rpt; exit $$status
 
+# Hold repair cells in the input cones of the ports named INPUT_PREFIX*
+INPUT_PREFIX ?= ahb_
+.PHONY: input-hold-cells
+input-hold-cells: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/input_hold_cells.py
+	python3 flow/scripts/input_hold_cells.py $(FLOW_SIGNED)/vcat_ddc.v $(INPUT_PREFIX)
+
 # Picture of the signed database's clock nets, driver to load
 clock-picture: $(FLOW_SIGNED)/vcat_ddc.odb flow/scripts/clock_picture.tcl flow/scripts/clock_picture.py
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)

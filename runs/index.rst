@@ -118,3 +118,6 @@ Records:
 * ``22_release_candidate.rst``: ``make signoff`` from a clean checkout of
   52e76d8, the clock tree of release 1.2, and the sign-off groups and own
   scripts run on its views.
+* ``24_clk_bus_string_cut.rst``: the latency cut taken from clk's delay
+  strings only (review finding D4), judged through global routing on
+  run 22's placement.
