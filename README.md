@@ -197,7 +197,8 @@ clock branch and clock cell, `make power-tree` measures the three
 workloads on a clock-tree database with wires estimated from placement,
 `make branch-paths` lists the timing paths between clock branches and
 each branch's insertion delay, `make clock-layers` gives the routed clock
-wire by layer, and `make ir-maps` draws the static IR drop of each rail
+wire by layer, `make input-hold-cells` counts the hold repair cells in
+the cones of the ahb_* inputs (`INPUT_PREFIX` for other ports), and `make ir-maps` draws the static IR drop of each rail
 from the sign-off run. `make formal` proves the removal cut into the core
 reset synchronizer (`flow/formal/`).
 
