@@ -753,9 +753,12 @@ The point is open. The 8 runs took 34 s together at commit 14ab232 and
 40 s at commit 7dd7ca6, and they take about 47 s now (README), over the
 40 s, since the regs run spans 14 bus frames and the lcas run 81. At gate
 level the lcas run takes 17 minutes on the final netlist, so the sign-off
-configuration triples every time-out. No record gives the time of a
-mutant run. The sign-off command prints the time of each group, so the
-mutants group of run 22 will settle it.
+configuration triples every time-out. The sign-off command's figure
+rtl_simulation_s read 56.3 s in run 22's whole sign-off run (beside run
+23's flow) and 34.8 s and 33.6 s in run 23's two sign-off runs at
+038e4e0, so the time depends on the load of the machine. The command
+prints when each group ends, not how long it ran, so no record gives the
+time of the mutant run alone, and the point stays open.
 
 5 Clock redesign review
 =======================

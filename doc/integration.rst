@@ -14,12 +14,14 @@ vcat_ddc Interface document. The instances share no signal, so each is
 integrated alone, with its own clocks, resets, AHB slave port and test
 pins.
 
-Figures below that come from the implementation are those of run 19,
-the run of release 1.1 (the whole build by make signoff from a clean
-clone of commit 1381ab5, and the sign-off runs on its ECO views at
-commits 7beabb5 and 870de4a, which add recorded figures only). Run 19
-is signed off: make signoff and the release run at 870de4a ended
-SIGNOFF PASS.
+Figures below that come from the implementation are those of run 23,
+the run of release 1.2 (the whole build by make signoff from a clean
+clone of commit 84fa804, and the sign-off runs on its ECO views at
+commit 038e4e0, which adds recorded figures, reports and documents
+only). Run 23 is signed off: make signoff and the release run at
+038e4e0 ended SIGNOFF PASS. Release 1.2 has the RTL, floorplan, pins,
+grid and budgets of release 1.1 (run 19) and a new clock distribution,
+so only the figures of the layout change.
 
 2 Clocks
 ========
@@ -49,19 +51,20 @@ clk_bus  12.860 ns    77.76 MHz  40.0 ns      0.4 ns       0.05 ns
 Every port budget counts from the clock edge at the block's registers,
 not at its clock pin. The chip tree must therefore reach the neighbouring
 chip registers at the block's insertion delay, or the difference is taken
-from the budget. The insertion delays of run 19 are given below, as the
+from the budget. The insertion delays of run 23 are given below, as the
 early and late arrival (5% OCV) at the register that stands nearest the
 mean arrival of its clock.
 
 ======== ================== ================== ==================
 Clock    slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ======== ================== ================== ==================
-clk      4.676 to 5.168 ns  2.987 to 3.301 ns  2.035 to 2.249 ns
-clk_bus  1.695 to 1.873 ns  1.071 to 1.184 ns  0.712 to 0.786 ns
+clk      4.372 to 4.832 ns  2.803 to 3.098 ns  1.898 to 2.098 ns
+clk_bus  1.690 to 1.868 ns  1.065 to 1.177 ns  0.701 to 0.775 ns
 ======== ================== ================== ==================
 
-The registers on port paths lie within 0.417 ns of that mean at the
-slow corner, 0.259 ns at the typical and 0.210 ns at the fast corner.
+The registers on port paths lie within 0.414 ns of that mean at the
+slow corner, 0.239 ns at the typical and 0.205 ns at the fast corner
+(clk; clk_bus 0.309, 0.194 and 0.123 ns).
 
 3 Resets
 ========
@@ -176,7 +179,7 @@ are strapped to VDD inside. Each rail is fed only from the chip ring,
 through six taps on TopMetal2, three on the north edge and three on the
 south edge. The chip ring must bring both rails to all six taps of every
 instance, and no tap is taken on the east or west edge. The taps of the
-run 19 abstract, the same as run 15's, are given below, each 8 x 8 um,
+run 23 abstract, the same as runs 15 and 19, are given below, each 8 x 8 um,
 in um from the lower left corner of the block.
 
 ====== ========================== ====================== ======================
@@ -196,10 +199,10 @@ The block's share of the static IR drop is 2% of the supply per rail at
 full-load power because the drop is linear in current. At the 1.2 V
 nominal supply that is 24 mV at 1.25 times full load. The drops of the
 levels add, so the chip grid from the pads to the taps of each instance
-must be held to the chip's total budget less this share. In run 19 the
-block's static drop at full-load power was 8.91 mV (0.74%) on VDD, worst
-at clkbuf_3_0_0_shared_clk (1238.6, 1217.7 um), and 9.25 mV (0.77%) on
-VSS, worst at clkbuf_leaf_9_shared_clk (829.8, 1265.9 um), both in the
+must be held to the chip's total budget less this share. In run 23 the
+block's static drop at full-load power was 6.97 mV (0.58%) on VDD, worst
+at clkbuf_3_0_0_shared_clk (1238.6, 1217.7 um), and 7.34 mV (0.61%) on
+VSS, worst at clkbuf_1_1_0_shared_clk (1386.0, 956.0 um), both in the
 centre band.
 
 6.3 Power figures
@@ -207,7 +210,7 @@ centre band.
 
 The standard-cell power of one instance at the typical corner in the
 three workloads of section 8.1 of the Specification is given below. The
-figures of run 19 come from the ECO netlist with its extracted
+figures of run 23 come from the ECO netlist with its extracted
 parasitics, each over a 500 us window, and leave the macros out. The
 twelve macros add 0.097 mW at full load, 0.010 mW idle and 0.031 mW at
 quarter load.
@@ -215,14 +218,14 @@ quarter load.
 ============ ===================== ===============
 Workload     Standard-cell power   Of full load
 ============ ===================== ===============
-Full load    66.68 mW              100%
-Idle         7.37 mW               11.05%
-Quarter load 27.55 mW              41.32%
+Full load    50.72 mW              100%
+Idle         4.16 mW               8.19%
+Quarter load 20.31 mW              40.04%
 ============ ===================== ===============
 
 Idle means nothing provisioned with both clocks running, which is the
 standby case of an unprovisioned port. Four instances at full load draw
-about 267 mW of standard-cell power.
+about 203 mW of standard-cell power (release 1.1: 267 mW).
 
 7 Placement, Halo and Layers
 ============================
@@ -277,7 +280,7 @@ constrained.
 ---------------
 
 The block has full scan in eight chains, from scan_in[n] to scan_out[n].
-The chains of run 19 are given below. Their order, flop by flop, is in
+The chains of run 23 are given below. Their order, flop by flop, is in
 the hand-off file vcat_ddc_scan_chains.txt.
 
 ======= ======== ==============================================
@@ -290,7 +293,7 @@ Chains  Flops    Notes
 Total   9,112
 ======= ======== ==============================================
 
-A load takes 1,139 shift cycles, about 46 us at 25 MHz. In run 19 a
+A load takes 1,139 shift cycles, about 46 us at 25 MHz. In run 23 a
 simulation of the final netlist shifted every chain for 1,299 cycles, a
 full load and 160 bits more, and all 9,112 flops were traced.
 
@@ -306,7 +309,7 @@ while a timeslot is provisioned is refused and flagged. mbist_done
 rises at the end, and mbist_fail and the BIST_FAIL_BANK register give
 the result. All twelve macros are active together during a run. The
 hand-off includes a simulation of the BIST on the final netlist with all
-banks at once. In run 19 it took 20,497 cycles from the start edge to
+banks at once. In run 23 it took 20,497 cycles from the start edge to
 mbist_done and passed, and with one bit of bank 5 stuck at 0 it raised
 mbist_fail with BIST_FAIL_BANK at 0x020.
 
@@ -390,42 +393,45 @@ still read the earlier SDC, with each budget a plain number, and its
 hold figures were 29 to 500 ps worse than sign-off. With the
 current SDC (commit 36b47c6) on the views of run 15 all 24 figures
 matched to 0.1 ps, and so they did on the views of run 19 (make signoff
-at commits 7beabb5 and 870de4a).
+at commits 7beabb5 and 870de4a) and of run 23 (make signoff at commits
+84fa804 and 038e4e0).
 
-The sign-off figures of run 19 are given below, as worst setup and hold
-slack of each mode and corner. The func setup figure at the slow corner
-is the recovery check of rst_n, and the worst data setup there is
-+0.136 ns.
+The sign-off figures of run 23 are given below, as worst setup and hold
+slack of each mode and corner. The func setup figures are the recovery
+check of rst_n into u_regs.overrun_count[95]; the worst data setup is
++0.125 ns at the slow corner.
 
 ====== ================ ============ ===========
 Mode   Corner           Setup        Hold
 ====== ================ ============ ===========
-func   slow_1p08V_125C  0.117 ns     0.126 ns
-func   typ_1p20V_25C    1.648 ns     0.133 ns
-func   fast_1p32V_m40C  2.500 ns     0.038 ns
-shift  slow_1p08V_125C  19.284 ns    0.126 ns
-shift  typ_1p20V_25C    19.417 ns    0.133 ns
-shift  fast_1p32V_m40C  19.465 ns    0.038 ns
+func   slow_1p08V_125C  0.055 ns     0.114 ns
+func   typ_1p20V_25C    1.591 ns     0.131 ns
+func   fast_1p32V_m40C  2.477 ns     0.076 ns
+shift  slow_1p08V_125C  19.194 ns    0.114 ns
+shift  typ_1p20V_25C    19.352 ns    0.131 ns
+shift  fast_1p32V_m40C  19.434 ns    0.076 ns
 ====== ================ ============ ===========
 
 10 Known Limitations
 ====================
 
-The limitations below apply to the views of run 19.
+The limitations below apply to the views of run 23.
 
-* The registers on clk port paths spread up to 0.417 ns from the mean
-  arrival at the slow corner (0.259 ns typical, 0.210 ns fast), within
+* The registers on clk port paths spread up to 0.414 ns from the mean
+  arrival at the slow corner (0.239 ns typical, 0.205 ns fast), within
   the 0.5 ns that sign-off allows. The views time each port path with
   its own register's arrival, but a chip model that takes one insertion
   delay for the whole block is off by up to that spread.
-* The mean insertion delay of clk, 5.17 ns at the slow corner in the
-  flow's own report, is 0.17 ns over the 5.0 ns budget of section 11.1
-  of the Specification.
+* The recovery of rst_n into the register file keeps +0.055 ns at the
+  slow corner (release 1.1: +0.117 ns), since its capture register is
+  clocked 0.47 ns before the clock's mean. The chip must release rst_n
+  within the full 5.3 ns budget of section 4.2; it has no margin to give.
 * The hand-off SDC and the insertion delays of section 2 belong to this
   layout and change with every new routing.
 * The Liberty views model the func mode only, and there is no typical
   view.
 * Timing analysis of the views of run 15 reported 204 drivers without
-  parasitics, not broken down then and not counted on run 19's. The 655
+  parasitics, not broken down then and not counted on run 19's or run
+  23's. The 655
   of run 08 were the outputs of the clock tree's load cells, 192 other
   cell outputs without a load and nine AHB inputs that reach no cell.

@@ -1124,17 +1124,22 @@ the layout of run 19, ``make signoff`` from a clean checkout of commit
 1381ab5 with this RTL, signed with the configuration of commit 870de4a,
 which adds recorded figures only. It is signed off: ``make signoff``
 and the release run of ``signoff`` at that commit ended SIGNOFF PASS on
-run 19's views. The routed layout gives the figures below.
+run 19's views. Release 1.2 is the layout of run 23, ``make signoff``
+from a clean checkout of commit 84fa804 with the same RTL and the clock
+distribution of section 11.1, signed with the configuration of commit
+038e4e0, which adds recorded figures, reports and documents only. It is
+signed off: ``make signoff`` and the release run of ``signoff`` at that
+commit ended SIGNOFF PASS on run 23's views. The routed layouts give the figures below.
 
-=========================================== ===============================
-Figure                                      Run 19
-=========================================== ===============================
-Logic cells, buffers and ties excluded      48,926
-Cell area after the ECO (sign-off)          1.319 mm2
-Utilization with tree, repair and ECO cells 57.76%
-Wire length                                 7.03 m
-Power at full load, typical corner          66.43 mW
-=========================================== ===============================
+=========================================== ============== ==============
+Figure                                      Run 19 (1.1)   Run 23 (1.2)
+=========================================== ============== ==============
+Logic cells, buffers and ties excluded      48,926         48,926
+Cell area after the ECO (sign-off)          1.319 mm2      1.234 mm2
+Utilization with tree, repair and ECO cells 57.76%         56.66%
+Wire length                                 7.03 m         6.94 m
+Power at full load, typical corner          66.43 mW       50.49 mW
+=========================================== ============== ==============
 
 11 Clocking and Timing Budgets
 ==============================
@@ -1258,10 +1263,13 @@ read 0.65 ns less than its tree stage (5.17 against 5.81 ns), which
 puts release 1.2 at about 4.8 ns before routing decides it. The branch
 means still spread by about 1.1 ns at the tree stage (4.86 ns for bank
 10 to 5.92 ns for bank 6), which the derate allowance does not cover
-and the repair stages absorb on the paths that cross. Run 22, the candidate of release 1.2,
-reads 4.832 ns at the slow corner and 1.898 ns at the fast corner on its
-ECO database with the ECO's extraction (own clock report), within the
-budget.
+and the repair stages absorb on the paths that cross. Run 23, the
+release run of release 1.2, reads 4.832 ns at the slow corner and
+1.898 ns at the fast corner on its ECO database with the ECO's
+extraction (own clock report), within the budget. Its branch means run
+from 4.223 ns (bank 10) to 5.498 ns (bank 6) at the slow corner and from
+1.687 ns to 2.160 ns at the fast corner, and its registers from 3.924
+to 6.319 ns and from 1.568 to 2.455 ns.
 
 The clocks check of sign-off holds every register on a port path within
 0.5 ns of the clock's mean arrival at each corner, and every port budget
@@ -1281,18 +1289,18 @@ net arrived 0.59 ns after its estimate, and where no net comes within
 buf_2 of 0.12 ns each. The step runs three times, each pass in a session
 of its own. The port registers then lie within 0.386 ns of the clock's
 mean at the slow corner and 0.182 ns at the fast corner at the tree
-stage, and 0.435 ns and 0.195 ns on run 22's ECO database with its
+stage, and 0.435 ns and 0.195 ns on run 23's ECO database with its
 extraction (own clock report), which sign-off's clocks group passes.
 
 The enable flip-flops of the root gates are ungated registers, clocked
 at the common latency, well after the gates' clock inputs, which sit
 above the gate chains and the branches' strings. Sign-off's slack group, which
-times the gating checks, passes on run 22. The macro gates are tapped from the ungated tree where the clock
+times the gating checks, passes on run 23. The macro gates are tapped from the ungated tree where the clock
 arrives early enough for the macro to lead its interface registers by
 1.5 ns at the slow corner (section 11.2).
 
 The routes are left to the router on Metal1 to Metal5 with no wider
-rule. On the ECO routing of run 22, the candidate of release 1.2, the
+rule. On the ECO routing of run 23, the release run of release 1.2, the
 clock takes 760 mm of wire (793 mm in release 1.1), 4.6% on Metal1,
 24.8% on Metal2, 35.8% on Metal3, 14.3% on Metal4 and 20.5% on Metal5.
 None of it crosses a bank on Metal4 and 0.6 mm crosses on Metal5, so the
@@ -1319,7 +1327,7 @@ Lf = 18.9 mW, Lq = 6.4 mW and Li = 0.75 mW, clock network aside. Release
 at most 53.3 mW, which leaves the clock network Cf <= 34.4 mW, and at
 that figure Cq <= 17.6 mW and Ci <= 7.2 mW. Quarter load binds: its
 clock power is a larger share of its allowance than idle's. Release 1.2
-spends 50.72 mW at full load in run 22, of which 32.18 mW in the clock
+spends 50.72 mW at full load in run 23, of which 32.18 mW in the clock
 group of the power report, 13.88 mW at quarter load and 3.41 mW at idle,
 within those allowances.
 
@@ -1393,7 +1401,7 @@ path that the reference register and the port register do not share,
 about 0.1 ns for each nanosecond of it, and the port register's distance
 from the mean when it is clocked early, up to the 0.5 ns window of
 section 11.1. The north ports, with the least inside time, bear both.
-In run 22 rst_n reached u_regs.overrun_count[95], clocked 0.47 ns before
+In run 23 rst_n reached u_regs.overrun_count[95], clocked 0.47 ns before
 the mean, through 3.03 ns of reset buffering, and its recovery kept
 +0.055 ns at the slow corner.
 

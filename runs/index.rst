@@ -22,6 +22,10 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 15    2a6970d ECO          -0.107    -0.332     +0.048   0          0     48,926      --
 16    (6)     ECO          +0.114    0          +0.100   --         --    48,926      --
 19    1381ab5 ECO          +0.117    0          +0.038   0          0     48,926      --
+20    41ae56e ECO          +0.112    0          +0.038   0          --    48,926      --
+22    52e76d8 ECO          +0.055    0          +0.076   0          0     48,926      --
+23    84fa804 ECO          +0.055    0          +0.076   0          0     48,926      --
+24    (7)     global route +0.127    0          +0.097   0          --    48,926      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -51,10 +55,20 @@ extraction (not committed), 6 threads. The figures are the first round's
 repair before its reroute; the stage had no sign-off run. Run 14, the
 same command as run 15 on commit 053ddd4, was stopped in detailed routing.
 
-Runs 08, 12, 15 and 19 are ``make signoff`` in a clean clone of their
+(7) Run 22's placement, the clock tree of commit 8724544 with the
+latency cut taken from clk's delay strings only, and its global route;
+the figures are that stage's after repair.
+
+Run 20 rebuilt release 1.1 (commit 41ae56e, flow of 870de4a); its
+figures are the ECO stage's own with its extraction, and its sign-off
+was not run. Run 21, trials at the tree stage, has no row.
+
+Runs 08, 12, 15, 19, 22 and 23 are ``make signoff`` in a clean clone of their
 commit. Their figures are sign-off's slack group on the ECO stage's
-database (run 19: the sign-off run of commit 7beabb5 on its views, see
-its record). Runs 17 and 18, the same command on commits 2e8da15 and
+database (run 19: the sign-off run of commit 7beabb5 on its views; run
+22: its sign-off groups run with ``--record``; run 23: the sign-off run
+of commit 038e4e0 on its views; see their records). Runs 22 and 23
+give the recovery of rst_n as WNS; their worst data setup is +0.125 ns. Runs 17 and 18, the same command on commits 2e8da15 and
 345f8fa, were stopped in detailed routing, since their placement and
 tree equal run 19's and only the port step differed.
 
@@ -118,6 +132,10 @@ Records:
 * ``22_release_candidate.rst``: ``make signoff`` from a clean checkout of
   52e76d8, the clock tree of release 1.2, and the sign-off groups and own
   scripts run on its views.
+* ``23_release_1_2.rst``: release 1.2, ``make signoff`` from a clean
+  checkout of 84fa804 (identical to run 22's databases), signed at
+  038e4e0, the ``--release`` run, the clock tree by branch at both
+  corners and the targets of release 1.2.
 * ``24_clk_bus_string_cut.rst``: the latency cut taken from clk's delay
   strings only (review finding D4), judged through global routing on
   run 22's placement.

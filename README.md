@@ -10,119 +10,103 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of run 19](runs/19_route.png)
+![Routed layout of release 1.2 (run 23)](runs/22_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-run 19 before fill (`runs/19_clean_checkout_signoff.rst`). The root
-clock gates and their enable logic sit in the centre band.
+release 1.2 before fill. It was drawn from run 22's database; run 23's,
+the release run, is identical byte for byte and drew the same picture
+(`runs/23_release_1_2.rst`). The root clock gates and their enable
+logic sit in the centre band.
 
-**Status: release 1.1, signed off.** Release 1.1 is the views of run 19,
-`make signoff` in a clean clone of commit 1381ab5 with 8 flow threads,
-signed at commit 870de4a on those views: `make signoff` ended
-`SIGNOFF PASS` (29 groups passed; lock, frozen, rebuilt, levels and
-faults not applicable) with every own script passing and the hand-off
-timing check equal to sign-off in all 24 figures, and `signoff run
-signoff/vcat_ddc.toml --release` on the same views ended `SIGNOFF PASS`
-under the release bars.
-Commits 7beabb5 and 870de4a add to 1381ab5 only figures in
-`runs/signoff.csv`, renewed by `--record` runs of the slack, clocks,
-electrical and exceptions groups on run 19's views, and the emptied
-`signoff/pending`. They change no input of a flow stage, so `make` found
-every view up to date and rebuilt nothing. No clean clone of 870de4a has
-been built from scratch; run 19 rebuilt run 15's placement and tree
-databases byte for byte, so the stages repeat at a pinned thread count.
-Release 1.0 (run 15, commit 2a6970d, signed with 36b47c6) was not signed
-off and is superseded.
+**Status: release 1.2, signed off.** Release 1.2 is the views of run 23,
+`make signoff FLOW_THREADS=8 JOBS=8` in a clean clone of commit 84fa804
+beside the lock, signed at commit 038e4e0 on those views. The flow took
+2 h 38 min to the hand-off views at 8 threads and repeated run 22 byte
+for byte. At 84fa804 its `make signoff` passed 29 groups, every own
+script and the hand-off check, and failed the record group on one
+figure, excepted_endpoints (925 against the 935 recorded from release
+1.1), which run 22's whole sign-off run had renewed in commit b72c925.
+In the clone, checked out at 038e4e0, `make signoff` found every view up
+to date, ran the sign-off command, the own scripts (their earlier
+outputs removed first) and the hand-off check again, and ended
+`SIGNOFF PASS` (30 groups passed, the lock group among them, and the
+record group 25 of 25; frozen, rebuilt, levels and faults not
+applicable) with every own script passing and `HANDOFF TIMING PASS`
+(all 24 figures equal to sign-off to 0.1 ps); `signoff run
+signoff/vcat_ddc.toml --release` on the same views and from the same
+commit ended `SIGNOFF PASS` under the release bars (30 groups passed,
+record 25 of 25). Commits after 84fa804 change records, reports, the
+clock report and documents, and no input of a flow stage, so release 1.2
+rebuilds from commit 84fa804 with `make signoff` in a clean clone and is
+signed with the configuration of 038e4e0.
 
-On the way: run 19's own sign-off at 1381ab5 was stopped in its first
-minutes, since the ECO's last extraction read setup 0.219 ns from the
-recorded figure, beyond the record check's 0.194 ns. `make signoff` at
-7beabb5 then passed 28 groups and failed the record group on one figure,
-the shift-mode excepted endpoints (935 against 931: two more antenna
-diode inputs under the exceptions of the functional inputs), which
-870de4a renewed. Open, with no sign-off check on it: the mean insertion
-delay of clk, 5.17 ns at the slow corner against the 5.0 ns budget of
-section 11.1 of the specification. DRC runs the kit's main deck only.
-
-## Release 1.2 in progress
-
-Release 1.2 recovers clock power on the released design (section 11.1 of
+Release 1.2 recovers clock power on release 1.1's design (section 11.1 of
 the specification): the tree builder's 999 buf_16 delay buffers are
-rebuilt as strings of delay cells, the 1,678 buffers that drive only clock
-pins are sized to their load, every delay string ends 0.45 ns earlier,
-and the port step runs three passes. Commit 52e76d8 holds that flow, and
-run 22 is `make signoff` from a clean clone of it
-(`runs/22_release_candidate.rst`). The figures below are run 22's beside
-release 1.1's; release 1.2 is not signed off. Run 22's sign-off figures
-come from `signoff run --only slack,clocks,electrical,power,placement
---record` on its ECO views, since the whole sign-off run could not end
-within the session; the power and utilization figures from the
-project's scripts on the same views. The recovery of rst_n into the
-register file is lower than release 1.1's (+0.055 against +0.117 ns):
-its capture register, u_regs.overrun_count[95], is clocked 0.47 ns
-before the clock's mean, near the edge of the port registers' window.
+rebuilt as strings of delay cells, the 1,678 buffers that drive only
+clock pins are sized to their load, every delay string ends 0.45 ns
+earlier, and the port step runs three passes. The ECO repairs antennas
+after its repair rounds and after its electrical checks rather than
+after every reroute, and takes 53 minutes instead of 97 (run 20).
 
-| Figure | Target | Release 1.1 | Run 22 (candidate of 1.2) |
-|---|---|---|---|
-| Full-load standard-cell power, own script | <= 53.3 mW | 66.68 mW | 50.72 mW (-23.9%) |
-| Idle / full load | <= 15% | 11.05% | 8.19% (4.156 mW) |
-| Quarter load / full load | <= 45% | 41.32% | 40.04% (20.307 mW) |
-| Mean insertion delay of clk, slow / fast (own clock report, ECO extraction) | <= 5.0 ns slow | 5.168 / 2.034 ns | 4.832 / 1.898 ns |
-| Port registers from the clock's mean, slow / fast (own clock report) | <= 0.5 ns | 0.438 / 0.199 ns | 0.435 / 0.195 ns |
-| Setup / hold, the ECO stage's last extraction | >= 0 | +0.112 / +0.038 ns | +0.061 / +0.076 ns |
-| Sign-off setup / recovery / hold | >= +0.117 (recovery included) / +0.038 ns | +0.136 / +0.117 / +0.038 ns | +0.125 / +0.055 / +0.076 ns, recovery lower (see below) |
-| Sign-off port skew, worst corner | <= 0.5 ns | 0.417 ns | 0.414 ns |
-| Clock slew at typical | <= 150 ps | 134.8 ps | 136.3 ps |
-| Electrical (slew, capacitance, fanout) | no pin over | none | none (19 of 19 items) |
-| Sign-off power, full load (typical) | recorded | 66.39 mW | 50.49 mW |
-| Flip-flops behind clock gates | >= 90% | 98.22% | 98.22% |
-| Utilization at floorplan (final) | 53% | 53.04% (57.76%) | 53.04% (56.66%) |
-| Clock wire, none on Metal4 over a bank | -- | 793 mm (run 20) | 760 mm |
-| Flow to the ECO views, 8 threads | fits a session | 2 h 56 min (run 20) | 2 h 55 min |
+Release 1.1 (run 19, `make signoff` in a clean clone of commit 1381ab5,
+signed with the configuration of 870de4a) stays buildable from commit
+1381ab5. Release 1.0 (run 15, commit 2a6970d) was not signed off and is
+superseded.
 
-The release run itself is still to be made: `make signoff` from a clean
-checkout of a commit that carries run 22's recorded figures, cloned
-beside the lock, then `signoff run signoff/vcat_ddc.toml --release` on
-the same views. Release 1.1 stays buildable from commit 1381ab5 (signed
-with the configuration of 870de4a).
+One target of release 1.2 is met only as a lower figure with its cause:
+the recovery of rst_n into the register file, +0.055 ns against release
+1.1's +0.117 ns. Its capture register, u_regs.overrun_count[95], is
+clocked 0.47 ns before the clock's mean, near the early edge of the port
+registers' 0.5 ns window, and rst_n reaches it through 3.03 ns of reset
+buffering (`runs/22_release_candidate.rst`, section 3). Setup of the
+data paths, +0.125 ns against release 1.1's +0.136 ns, stays above the
++0.117 ns of the target, and hold, +0.076 ns, is above release 1.1's
++0.038 ns.
 
 ## Targets and results
 
 Each figure below names the run that made it. Runs are described in
-`runs/index.rst`. Figures are those of the sign-off command or the own
-scripts on run 19's ECO views, in `make signoff` at commit 7beabb5,
-unless the row says otherwise.
+`runs/index.rst`. Release 1.1's figures are those of the sign-off command
+or the own scripts on run 19's ECO views (`make signoff` at commit
+7beabb5); release 1.2's those of run 23, `make signoff` in a clean clone
+of commit 84fa804, signed at 038e4e0, unless the row says otherwise.
+The clock report rows are `make clock-report-signed` (the ECO database
+with the ECO stage's extraction; release 1.2's from the script of commit
+80a9d10 on run 23's views).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) |
 |---|---|---|---|
-| Setup, func, slow corner, placed | WNS >= -0.49 ns before routing | +0.163 ns, TNS 0 (fitted wire values) | run 19, placement report |
-| Setup, signed off | >= 0 ns with extracted parasitics | +0.136 ns (ahb_haddr[3] to u_regs.read_select[50]), slow corner | run 19 |
-| Recovery, signed off | >= 0 ns | +0.117 ns (rst_n to u_regs.read_word[324]), slow corner | run 19 |
-| Hold and removal, signed off | >= 0 ns | met at every corner in func and shift (hold +0.038 ns, removal +0.210 ns) | run 19 |
-| Global routing overflow | 0 | 0 | run 19 |
-| Detailed routing | no violation | 0 (router's count); sign-off routing check clean | run 19 |
-| Antennas | none over the ratio | 0 nets | run 19 |
-| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 ns slow, 0.259 ns typical, 0.210 ns fast | run 19 |
-| Clock slew at typical | <= 150 ps | 134.8 ps | run 19 |
-| Fanout, capacitance, slew | Liberty limits | no pin over, both modes, every corner | run 19 |
-| Mean insertion delay, slow corner | <= 5.0 ns (section 11.1) | 5.17 ns, a miss | run 19, own clock report of the signed database |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | run 19 |
-| Testbench runs on the RTL | all pass | 8 of 8 | run 19 |
-| Gate-level runs, synthesized and final netlists | all pass | 16 of 16 | run 19 |
-| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | run 19 |
-| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 of 66.682 mW) | run 19, own power script |
-| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 of 66.682 mW) | run 19, own power script |
-| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | run 19, own script |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | run 19 |
-| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | run 19 |
-| Utilization at floorplan | 53% | 53.04% (57.76% with the tree, repair and ECO cells) | run 19, own script |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | run 19 |
-| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, and a stuck bit in bank 5 reported) | run 19, own netlist scripts |
-| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | run 19 |
-| Static IR drop at full-load power | <= 1.6% | 0.74% on VDD (8.91 mV), 0.77% on VSS (9.25 mV) | run 19 |
-| Sign-off power, full load (typical) | recorded | 66.43 mW | run 19 |
-| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | run 19 |
+| Full-load standard-cell power, own script | <= 53.3 mW for release 1.2 | 66.68 mW | 50.72 mW (-23.9%) |
+| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 mW) | 8.19% (4.156 mW) |
+| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 mW) | 40.04% (20.307 mW) |
+| Sign-off power, full load (typical) | recorded | 66.43 mW | 50.49 mW |
+| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112) |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | 0 and 0 |
+| Mean insertion delay of clk, slow / fast (own clock report) | <= 5.0 ns slow (section 11.1) | 5.168 / 2.034 ns, a miss | 4.832 / 1.898 ns |
+| Insertion delay of clk by branch, slow / fast (own clock report) | reported | slow only | branch means 4.223 to 5.498 ns slow, 1.687 to 2.160 ns fast; every pin 3.924 to 6.319 ns slow, 1.568 to 2.455 ns fast |
+| Setup, signed off | >= 0; release 1.2: >= +0.117 ns, recovery included | +0.136 ns | +0.125 ns (g_bank[6].u_bank.head_pointer to u_xbar_out.out_data[11]) |
+| Recovery (rst_n), signed off | >= 0; release 1.2: >= +0.117 ns or listed with its cause | +0.117 ns | +0.055 ns, lower: see the status above |
+| Hold and removal, signed off | >= 0; release 1.2: hold >= +0.038 ns | hold +0.038 ns, removal +0.210 ns | hold +0.076 ns, removal +0.212 ns |
+| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 / 0.259 / 0.210 ns (slow, typical, fast) | 0.414 / 0.239 / 0.205 ns |
+| Clock slew at typical | <= 150 ps | 134.8 ps | 136.3 ps |
+| Fanout, capacitance, slew | Liberty limits | no pin over | no pin over |
+| Global routing overflow | 0 | 0 | 0 |
+| Detailed routing | no violation | 0 | 0 |
+| Antennas | none over the ratio | 0 nets | 0 nets |
+| Static IR drop at full-load power | <= 1.6% | 0.74% VDD (8.91 mV), 0.77% VSS (9.25 mV) | 0.58% VDD (6.97 mV), 0.61% VSS (7.34 mV) |
+| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | 11.354 |
+| Testbench runs on the RTL; gate-level runs | all pass | 8 of 8; 16 of 16 | 8 of 8; 16 of 16 |
+| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | pass (27 of 30, 18 of 20) |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | 48,926 (same RTL) |
+| Utilization at floorplan (with every cell) | 53% | 53.04% (57.76%) | 53.04% (56.66%) |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | 8 chains of 1,139 flops |
+| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) |
+| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps |
+| Clock wire (`make clock-layers`) | none on Metal4 over a bank | 793 mm (run 20, the rebuild of release 1.1) | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks |
+| Flow, 8 threads | within a session | 2 h 56 min to the ECO views (run 20) | 2 h 32 min to the ECO views, 2 h 38 min to the hand-off views |
+| ECO stage | -- | 97 min (run 20) | 53 min |
 
 ## Known weaknesses
 
@@ -130,7 +114,7 @@ The following are not caught by any check of the project:
 
 * The AHB slave and register file are released by rst_n (HRESETn)
   without a synchronizer. Their recovery and removal are timed against
-  clk from the fabric's 5.3 ns budget (recovery +0.117 ns in run 19),
+  clk from the fabric's 5.3 ns budget (recovery +0.055 ns in run 23),
   but the crossings check takes the raw reset into them on its written
   reason.
 * The placement and final stages read the SDC before any parasitics, so
@@ -138,18 +122,25 @@ The following are not caught by any check of the project:
   reference. The tree repair, the global-route stage (commit 9064fdc)
   and the ECO stage (commit be4e782) read it again over their
   parasitics.
-* The ECO's last electrical check reroutes the nets that it repairs (16
-  in run 19), and no later extraction in the flow checks them; sign-off
-  found no pin over a limit.
+* The ECO's last electrical check reroutes the nets that it repairs (2
+  in run 23), and the antenna rounds after it reroute more. The stage's
+  last extraction times them, but no electrical check of the flow
+  follows it; sign-off found no pin over a limit.
+* Review findings D1 (macro clock taps chosen before the later tree
+  edits), D4 (the latency cut also shortens clk_bus's strings; run 24
+  takes the fix through global routing, not into this release), D5 (22
+  delay strings too short to take the whole cut) and C1, C8, C9 and P3
+  stay open in `doc/design_review.rst`, each with its reason.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
 * Two terms of the LCAS sink's new group enable (the completed flag,
   implied by the group being present, and the evaluated flag, never read
   while stale) change no output, so a mutant in either cannot be caught
   (design review P3).
-* The testbench's runs take about 47 s together on this machine, over
-  the 40 s that sign-off notes for them, since the regs run now spans 14
-  bus frames and the lcas run 81. At gate level the lcas run takes 17
+* The testbench's runs took 33.6 to 56.3 s together in the sign-off
+  runs on the views of runs 22 and 23 (rtl_simulation_s), depending on
+  the machine's load, against the 40 s that sign-off notes for them,
+  since the regs run now spans 14 bus frames and the lcas run 81. At gate level the lcas run takes 17
   minutes on the final netlist, so the configuration triples sign-off's
   time-outs (patience = 3).
 
