@@ -6,10 +6,10 @@ Run 23 is the release run of release 1.2: ``make signoff
 FLOW_THREADS=8 JOBS=8`` in a clean clone of commit 84fa804, cloned
 beside the lock, with an empty build folder, started at 06:23:50 on the
 session's clock. Commit 84fa804 holds the flow of run 22 (its flow
-inputs equal commit 52e76d8's) and run 22's recorded figures. Once its
-sign-off step had begun, ``signoff run signoff/vcat_ddc.toml --release
--j 6`` ran beside it in the same clone, on the same views, with a
-folder of its own.
+inputs equal commit 52e76d8's) and run 22's recorded figures. Each time
+its sign-off step began (at 84fa804, and again at 038e4e0, section 3),
+``signoff run signoff/vcat_ddc.toml --release -j 6`` was started beside
+it in the same clone, on the same views, with a folder of its own.
 
 1. Stages
 =========
