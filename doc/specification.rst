@@ -381,6 +381,14 @@ every evaluation clears the freshness of the group's members, RS-Ack
 changes at most once a multiframe, and only after every decoded change
 has applied at the read position.
 
+The conditions are registered for each group before the evaluation, in
+group_present (a member that is not IDLE), group_pending, group_complete
+(every such member fresh) and group_differs. group_complete resets to 1,
+its value with no member present. Up to release 1.2 it reset to 0, and
+release 1.3 makes the change as an ECO (section 13). No port changes,
+and the register map and the reset values of the Interface keep their
+values.
+
 4.6 Groups without LCAS
 -----------------------
 
@@ -861,7 +869,13 @@ member leaves service until its last stage is clear. There are three
 exceptions, each read only under a condition that loads it. member_pair
 is read only while its member has a change pending, and a change becomes
 pending only in service, when member_pair is loaded. group_differs is
-read only under group_present, which is loaded in the same cycles. The
+read only under group_present, which is loaded in the same cycles.
+group_complete has no term of its own in the group enable. It is 0 only
+while group_present is 1, since both load in the same cycles and a group
+with no member present is complete, and it resets to 1, so it is at rest
+whenever its group stops loading. Up to release 1.2 it reset to 0 and
+kept a term in the enable that changed no output, which release 1.3
+removes (section 13). The
 visit stage of ddc_align is read only under visit_active or
 visit_eligible, which are loaded in every cycle and are set only for a
 member in service. visit_slot, visit_active and visit_eligible therefore
@@ -1491,3 +1505,116 @@ RS-Ack only after a multiframe  Toggling on every change acknowledged half
 of good packets, and only for   of an add and a remove that met, when the
 new X or ranks (section 4.5)    packet that renumbered the members was lost.
 =============================== ==============================================
+
+13 Release 1.3 ECO
+==================
+
+Release 1.3 is release 1.2 with the group enable change of sections 4.5
+and 8.2, made as a functional ECO on release 1.2's routed and signed
+database. The RTL change is the patch eco/ddc_lcas_sink.patch, which make
+applies to a copy of rtl/. rtl/ and the flow scripts of release 1.2 stay
+as they are, so make rebuilds release 1.2's database first and the ECO
+stage then edits it.
+
+13.1 Change
+-----------
+
+The patch changes two lines of ddc_lcas_sink, as given below.
+
+=================== =============================== ======================
+Item                Release 1.2                     Release 1.3
+=================== =============================== ======================
+group_complete      reset to 0                      reset to 1
+Group enable        includes ~group_complete[g]     term removed
+=================== =============================== ======================
+
+group_complete is internal to the sink, so no port, register map entry
+or reset value of the Interface changes. The testbench is unchanged and
+must pass on the patched copy.
+
+13.2 Netlist change
+-------------------
+
+make eco-synth synthesizes the patched copy with the flow's own
+synthesis script, for sign-off's equivalence check. The script
+flow/scripts/eco_registers.py compares the two synthesized netlists
+register by register. Both hold 9,106 registers, and the six
+group_complete flip-flops are the only ones that differ, from
+_DFFE_PN0P_ (reset to 0) to _DFFE_PN1P_ (reset to 1). The kit's scan
+flip-flop has a reset and no set, so the new netlist keeps the reset
+flip-flop and stores the complement, with D taken from the complement
+of complete_now and Q read inverted. ABC maps the logic between
+registers afresh, and the two netlists hold 99,707 and 99,501 cells
+(buffers included) for the same function elsewhere. The ECO therefore
+takes the function of the new netlist and not its gates, and the
+equivalence check proves the ECO's netlist against the new netlist.
+
+In release 1.2's database the Q of each group_complete flip-flop drives
+one logic gate, and the scan input of the next flip-flop of its chain
+directly or through a hold buffer. That gate combines group_complete
+with evaluated (sg13g2_nor2b_2 in groups 0, 1, 3, 4 and 5), or with
+group_pending and the rest of the evaluation (sg13g2_nand3b_1 in group
+2). Its output feeds the evaluation and, through a buffer in five
+groups, one pin of the enable logic from which only the group's clock
+gate is reached. Each group gets the three edits below.
+
+=========================== ===================== ===========================
+Edit                        Cell added            Connection
+=========================== ===================== ===========================
+Inverter ahead of D         sg13g2_inv_1          complete_now to D
+Inverter after Q            sg13g2_inv_1          Q to the shared gate's
+                                                  group_complete pin
+Copy of the shared gate     sg13g2_inv_2, or      inputs of the shared gate
+with group_complete at 1    sg13g2_nand2b_1 in    except group_complete, to
+                            group 2               the enable's pin
+=========================== ===================== ===========================
+
+The copy of a sg13g2_nor2b_2 with group_complete at 1 is an inverter of
+evaluated, and that of the sg13g2_nand3b_1 a sg13g2_nand2b_1 of
+group_pending and the remaining term. It is sized to the strongest cell
+that drove the enable's pin before (the sg13g2_nor2b_2 and its
+sg13g2_buf_2). No cell is removed or resized, and the evaluation keeps
+its gates. Seven nets change in each group and eight in group 2 (the D
+net and its new net, the Q net and its new net, the copy's inputs, the
+enable pin's old net and the copy's output), so 43 nets are rerouted.
+
+13.3 Placement and scan
+-----------------------
+
+The inverters are placed beside the cells that they drive, the flip-flop
+and the shared gate. The copy is placed beside the shared gate, whose
+inputs it takes, since the enable's pin lies near the clock gates up to
+950 um away and the copy drives that wire as the shared gate's buffer
+did. The fill is removed, every cell of the start is locked, the new
+cells are legalized into the nearest free sites and the fill is placed
+again, so no cell of the start moves.
+
+Each group_complete flip-flop keeps its name, place, clock pin and scan
+connections, and holds the complement of group_complete. Scan shifts it
+like any other bit, so the chains, their order and the scan order view
+stay as in release 1.2.
+
+13.4 Routing and targets
+------------------------
+
+The stage starts the incremental global route before the edits, removes
+the wires of the 43 nets, and routes them globally and in detail while
+every other net keeps its wires. Antennas are repaired in up to two
+rounds, as in release 1.2's ECO stage, and any diode that they add is
+counted as an added cell. The stage repairs nothing else unless the new
+cells miss a limit. Its own targets, checked by sign-off against release
+1.2's database, are given below.
+
+=========================== ==========
+Figure                      Limit
+=========================== ==========
+Cells added                 18
+Cells removed               0
+Cells resized               0
+Cells moved                 0
+Nets rerouted               43
+=========================== ==========
+
+Sign-off keeps release 1.2's figures as floors: data setup +0.125 ns,
+recovery of rst_n +0.055 ns and hold +0.076 ns, with every other target
+of release 1.2 kept on the ECO's views.
