@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] load.tcl]
 
 if {$::env(PICTURE_STAGE) eq "final"} {
   read_db [file join $::env(FLOW_FINAL) vcat_ddc.odb]
+} elseif {$::env(PICTURE_STAGE) eq "eco_func"} {
+  read_db [file join $::env(FLOW_FUNC_ECO) vcat_ddc.odb]
 } else {
   read_db [stage_path $::env(PICTURE_STAGE)]
 }
