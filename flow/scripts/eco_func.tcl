@@ -259,8 +259,8 @@ for {set group 0} {$group < 6} {incr group} {
 
   # Inverter ahead of D, beside the flop
   lassign [$flop getLocation] x y
-  set d_inverter [add_cell sg13g2_inv_1 eco_group_complete_${group}_next $x $y]
-  set d_net [odb::dbNet_create $block eco_group_complete_${group}_next]
+  set d_inverter [add_cell sg13g2_inv_1 eco_next_inverter_${group} $x $y]
+  set d_net [odb::dbNet_create $block eco_group_complete_next_${group}]
   set next_net [pin_net $flop D]
   [$d_inverter findITerm A] connect $next_net
   move_pin [$flop findITerm D] $d_net
@@ -268,7 +268,7 @@ for {set group 0} {$group < 6} {incr group} {
 
   # Inverter after Q, beside the shared gate
   lassign [$shared getLocation] x y
-  set q_inverter [add_cell sg13g2_inv_1 eco_group_complete_${group} $x $y]
+  set q_inverter [add_cell sg13g2_inv_1 eco_value_inverter_${group} $x $y]
   set value_net [odb::dbNet_create $block eco_group_complete_${group}]
   [$q_inverter findITerm A] connect $q_net
   move_pin $shared_pin $value_net
@@ -277,8 +277,8 @@ for {set group 0} {$group < 6} {incr group} {
 
   # Reduced copy of the shared gate
   lassign [$shared getLocation] x y
-  set reduced [add_cell $reduced_master eco_group_enable_${group} $x $y]
-  set reduced_net [odb::dbNet_create $block eco_group_enable_${group}]
+  set reduced [add_cell $reduced_master eco_enable_copy_${group} $x $y]
+  set reduced_net [odb::dbNet_create $block eco_group_enable_term_${group}]
   foreach {to from} $pin_map {
     set input [pin_net $shared $from]
     [$reduced findITerm $to] connect $input
@@ -292,6 +292,14 @@ for {set group 0} {$group < 6} {incr group} {
   [$reduced findITerm Y] connect $reduced_net
 }
 global_connect
+
+# Every net that the change touched keeps a driver and a load, so no cell
+# is left driving nothing
+foreach net [dict keys $touched] {
+  if {[driver_of $net] eq "" || [llength [load_iterms $net]] == 0} {
+    error "net [$net getName] has no driver or no load after the change"
+  }
+}
 
 # ---------------------------------------------------------------
 # Placement
