@@ -48,12 +48,14 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-color", "#7090c0")
 view.set_config("min-inst-label-size", "100000")
-# window = "marks" frames the ringed cells with 60 um to spare
+# window = "marks" frames the ringed logic cells with 60 um to spare,
+# leaving out antenna diodes, which lie beside far pins
 if globals().get("window") == "marks":
     box = pya.DBox()
     for line in open(marks):
         name, master, x, y, w, h = line.split()
-        box += pya.DBox(float(x), float(y), float(x) + float(w), float(y) + float(h))
+        if "antenna" not in master:
+            box += pya.DBox(float(x), float(y), float(x) + float(w), float(y) + float(h))
     view.zoom_box(box.enlarged(60, 60))
 elif globals().get("window"):
     x1, y1, x2, y2 = (float(value) for value in window.split())

@@ -20,4 +20,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# Fill would cover the cells in the picture of a filled database
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 write_def $::env(PICTURE_DEF)
