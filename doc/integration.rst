@@ -320,7 +320,8 @@ mbist_fail with BIST_FAIL_BANK at 0x020.
 ---------
 
 The views below are built by make from a clean checkout, from the routed
-database of the ECO stage. The corners are slow_1p08V_125C with maximum
+database of the functional ECO of release 1.3, which edits release 1.2's
+signed database (section 13 of the Specification). The corners are slow_1p08V_125C with maximum
 RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC.
 The macro's fast Liberty is characterized at -55 C and is used with the
 cells' -40 C view.
@@ -328,8 +329,8 @@ cells' -40 C view.
 =============================== ============================================
 File                            Content and how it is made
 =============================== ============================================
-vcat_ddc.gds                    layout, streamed from the ECO stage's DEF
-                                with KLayout
+vcat_ddc.gds                    layout, streamed from the functional ECO's
+                                DEF with KLayout
 vcat_ddc.lef                    abstract with pins, taps and an obstruction
                                 on every layer (OpenROAD
                                 write_abstract_lef)
@@ -341,6 +342,8 @@ vcat_ddc_pg.v                   netlist with VDD and VSS on every cell and
 vcat_ddc_slow.lib,              timing models of the func mode at the slow
 vcat_ddc_fast.lib               and fast corners, timed with that corner's
                                 SPEF (write_timing_model)
+vcat_ddc_shift_slow.lib,        timing models of the shift mode at the slow
+vcat_ddc_shift_fast.lib         and fast corners, from the shift SDC
 vcat_ddc_slow.spef,             parasitics of each corner, see section 9.2
 vcat_ddc_typ.spef,
 vcat_ddc_fast.spef
@@ -353,6 +356,35 @@ vcat_ddc_scan_chains.txt        scan chain order, traced from scan_in to
 The routed database, the power figures of section 6.3, the IR report and
 the BIST simulation on the final netlist are handed over beside these
 files.
+
+Each view serves the chip-level checks given below. Every timing model
+is written in an OpenROAD session of its own, with one mode and one
+corner loaded, so the fast views carry the fast corner's delays.
+
+=============================== ============================================
+Chip-level check                Views
+=============================== ============================================
+Functional setup                vcat_ddc_slow.lib, or for flat timing the
+                                netlist, vcat_ddc_slow.spef and
+                                vcat_ddc_func_slow.sdc
+Functional hold                 vcat_ddc_fast.lib, or the netlist,
+                                vcat_ddc_fast.spef and vcat_ddc_func_fast.sdc
+Scan shift setup and hold       vcat_ddc_shift_slow.lib and
+                                vcat_ddc_shift_fast.lib, or the netlist with
+                                the SPEF and shift SDC of the corner
+Typical-corner timing, power    the netlist, vcat_ddc_typ.spef and the typ
+                                SDC of the mode (no typical Liberty view)
+Placement, routing, grid        vcat_ddc.lef, and vcat_ddc.gds for the
+                                chip's DRC and LVS (vcat_ddc_pg.v)
+Scan pattern generation         vcat_ddc_scan_chains.txt and vcat_ddc.v
+=============================== ============================================
+
+scan_en and test_mode are held by case analysis in both modes (0 in
+func, 1 in shift), so no view carries timing arcs for them. The chip
+must set them before the first shift clock and hold them steady while
+it shifts. The shift views hold scan_in setup and hold arcs and the
+clock to scan_out arcs; their scan arcs equal the func views', which
+constrain the scan ports too.
 
 9.2 Parasitic corners
 ---------------------

@@ -869,17 +869,18 @@ member leaves service until its last stage is clear. There are three
 exceptions, each read only under a condition that loads it. member_pair
 is read only while its member has a change pending, and a change becomes
 pending only in service, when member_pair is loaded. group_differs is
-read only under group_present, which is loaded in the same cycles.
-group_complete has no term of its own in the group enable. It is 0 only
-while group_present is 1, since both load in the same cycles and a group
-with no member present is complete, and it resets to 1, so it is at rest
-whenever its group stops loading. Up to release 1.2 it reset to 0 and
-kept a term in the enable that changed no output, which release 1.3
-removes (section 13). The
+read only under group_present, which is loaded in the same cycles. The
 visit stage of ddc_align is read only under visit_active or
 visit_eligible, which are loaded in every cycle and are set only for a
 member in service. visit_slot, visit_active and visit_eligible therefore
 keep the shared clock.
+
+group_complete has no term of its own in the group enable. It is 0 only
+while group_present is 1, since both load in the same cycles and a group
+with no member present is complete, and it resets to 1, so outside the
+enable it would load the 1 that it holds. Up to release 1.2 it reset to
+0 and kept a term in the enable that changed no output, which release
+1.3 removes (section 13).
 
 8.3 Clocked flip-flops
 -----------------------
@@ -955,7 +956,8 @@ asserted outside a BIST run.
 The design has full scan with eight chains, balanced so that the longest
 is at most 10% longer than the shortest. With the 9,100 flip-flops of
 the frozen RTL a chain holds 1,137 or 1,138, and a load takes about
-46 us at 25 MHz. Each
+46 us at 25 MHz. The later changes of section 10.4 bring the count to
+9,112, so every chain of releases 1.1 to 1.3 holds 1,139. Each
 chain stays in one clock domain or has a lockup latch where it changes
 domain, and no chain ends on the first stage of a synchronizer. scan_en
 opens every clock gate through its SCE pin, and test_mode makes every
@@ -1519,7 +1521,8 @@ stage then edits it.
 13.1 Change
 -----------
 
-The patch changes two lines of ddc_lcas_sink, as given below.
+The patch changes two lines of ddc_lcas_sink and adds a comment on the
+enable, as given below.
 
 =================== =============================== ======================
 Item                Release 1.2                     Release 1.3
@@ -1530,7 +1533,10 @@ Group enable        includes ~group_complete[g]     term removed
 
 group_complete is internal to the sink, so no port, register map entry
 or reset value of the Interface changes. The testbench is unchanged and
-must pass on the patched copy.
+must pass on the patched copy. The ECO's sign-off configuration
+(signoff/vcat_ddc_eco.toml) takes the patched copy as the design, for the
+testbench, the mutants and the check of the netlist against the RTL,
+and its synthesis as the netlist of the equivalence check.
 
 13.2 Netlist change
 -------------------
@@ -1538,12 +1544,14 @@ must pass on the patched copy.
 make eco-synth synthesizes the patched copy with the flow's own
 synthesis script, for sign-off's equivalence check. The script
 flow/scripts/eco_registers.py compares the two synthesized netlists
-register by register. Both hold 9,106 registers, and the six
+register by register. Both hold 9,112 registers, and the six
 group_complete flip-flops are the only ones that differ, from
-_DFFE_PN0P_ (reset to 0) to _DFFE_PN1P_ (reset to 1). The kit's scan
-flip-flop has a reset and no set, so the new netlist keeps the reset
-flip-flop and stores the complement, with D taken from the complement
-of complete_now and Q read inverted. ABC maps the logic between
+_DFFE_PN0P_ (reset to 0) to _DFFE_PN1P_ (reset to 1). Synthesis maps
+every register on sg13g2_dfrbpq_1, which has a reset and no set, so the
+new netlist keeps the reset flip-flop and stores the complement, with D
+taken from the complement of complete_now and Q read inverted. The ECO
+does the same, which keeps the placed scan flip-flop (sg13g2_sdfrbpq_1);
+a flip-flop with a set (sg13g2_sdfbbp_1) would replace it. ABC maps the logic between
 registers afresh, and the two netlists hold 99,707 and 99,501 cells
 (buffers included) for the same function elsewhere. The ECO therefore
 takes the function of the new netlist and not its gates, and the
@@ -1552,11 +1560,12 @@ equivalence check proves the ECO's netlist against the new netlist.
 In release 1.2's database the Q of each group_complete flip-flop drives
 one logic gate, and the scan input of the next flip-flop of its chain
 directly or through a hold buffer. That gate combines group_complete
-with evaluated (sg13g2_nor2b_2 in groups 0, 1, 3, 4 and 5), or with
-group_pending and the rest of the evaluation (sg13g2_nand3b_1 in group
-2). Its output feeds the evaluation and, through a buffer in five
-groups, one pin of the enable logic from which only the group's clock
-gate is reached. Each group gets the three edits below.
+with evaluated (sg13g2_nor2b_2 in groups 0, 1, 3, 4 and 5, group_complete
+on B_N), or with group_pending and the rest of the evaluation
+(sg13g2_nand3b_1 in group 2, group_complete on C). Its output feeds the
+evaluation and one pin of the enable logic from which only the group's
+clock gate is reached. In five groups it does so through a sg13g2_buf_2,
+which also drives the evaluation and keeps that load after the ECO. Each group gets the three edits below.
 
 =========================== ===================== ===========================
 Edit                        Cell added            Connection
@@ -1573,8 +1582,10 @@ The copy of a sg13g2_nor2b_2 with group_complete at 1 is an inverter of
 evaluated, and that of the sg13g2_nand3b_1 a sg13g2_nand2b_1 of
 group_pending and the remaining term. It is sized to the strongest cell
 that drove the enable's pin before (the sg13g2_nor2b_2 and its
-sg13g2_buf_2). No cell is removed or resized, and the evaluation keeps
-its gates. Seven nets change in each group and eight in group 2 (the D
+sg13g2_buf_2). The antenna diodes beside the enable's pin, which guard
+its long wire (in groups 0, 1, 3 and 5), are reconnected to the copy's
+output. No cell is removed or resized, and the evaluation keeps its
+gates. Seven nets change in each group and eight in group 2 (the D
 net and its new net, the Q net and its new net, the copy's inputs, the
 enable pin's old net and the copy's output), so 43 nets are rerouted.
 
@@ -1599,9 +1610,19 @@ stay as in release 1.2.
 
 The stage starts the incremental global route before the edits, removes
 the wires of the 43 nets, and routes them globally and in detail while
-every other net keeps its wires. Antennas are repaired in up to two
-rounds, as in release 1.2's ECO stage, and any diode that they add is
-counted as an added cell. The stage repairs nothing else unless the new
+every other net keeps its wires. Antennas are checked after the reroute and
+repaired in up to two rounds, as in release 1.2's ECO stage. The long
+wire to group 4's enable pin had no diode in release 1.2, and each of the
+five long wires may need one once routed again. Sign-off's count of added
+cells leaves the diodes out (run 25: 18, where the stage counts 19 with
+one diode), so the stage's own count gives them.
+
+The detailed router also moves the wires of a few neighbouring nets
+where a new wire needs their tracks, although their pins do not change.
+The plan first counted the 43 nets whose pins change. The trial of the
+stage on release 1.2's database (run 25) rerouted those and six
+neighbours, and the target takes that count, since the stage repeats
+exactly at its pinned thread count. The stage repairs nothing else unless the new
 cells miss a limit. Its own targets, checked by sign-off against release
 1.2's database, are given below.
 
@@ -1612,7 +1633,7 @@ Cells added                 18
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Nets rerouted               43
+Nets rerouted               49 (43 and six neighbours)
 =========================== ==========
 
 Sign-off keeps release 1.2's figures as floors: data setup +0.125 ns,

@@ -29,11 +29,10 @@ start  = "build/flow/eco/vcat_ddc.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "group_complete resets to 1 and leaves the group enable of ddc_lcas_sink, as a functional ECO on the routed database of release 1.2 (section 8.2 of the Specification)"
 
-# Three cells a group, and at most one antenna diode on each of the five
-# long wires to the enable pins that the change reroutes
+# Three cells a group. Antenna diodes are not counted here.
 [[goal]]
 figure = "cells_added"
-max    = 23
+max    = 18
 
 [[goal]]
 figure = "cells_removed"
@@ -47,9 +46,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# 43 nets whose pins change and six neighbours whose wires the detailed
+# router moved in the trial on release 1.2's database (run 25)
 [[goal]]
 figure = "nets_rerouted"
-max    = 43
+max    = 49
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
