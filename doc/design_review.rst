@@ -719,15 +719,18 @@ are listed below.
        Record a mutant in the evaluated term as equivalent, with the
        reason above.
      - mutant run of the sign-off command
-     - open. The change was not made, so group_complete still resets to
-       0 and keeps its term, and no mutant of the evaluated term is
-       recorded as equivalent. The bench of commit 558e0f3 catches
-       survivors 26 and 91 (27 of 30 mutants over all modules and 18 of
-       20 in control logic on commit b8cc20a's RTL) and leaves 106, the
-       group enable held high, which changes no port or register. The
-       mutant check passes in run 19. A mutant run of the sign-off
-       command on RTL with the change will settle it, and no release
-       carries the change yet
+     - closed for the change by runs 25 and 26, which make it as the
+       functional ECO of section 13 of the Specification
+       (eco/ddc_lcas_sink.patch) on release 1.2's database; release 1.3
+       is not signed off yet, since run 26's sign-off runs were ended
+       before their verdicts. The mutant runs of the sign-off
+       command on the patched RTL (runs 25 and 26) draw the same 57
+       mutants as release 1.2's and give each the same verdict (27 of 30
+       over all modules, 18 of 20 in control logic). None lies in the
+       evaluated term, so the command had no such mutant to prove or
+       replace. Survivor 106, the group enable held high, stays: it
+       changes no port or register, and the locked testbench cannot see
+       it. The bench of commit 558e0f3 catches survivors 26 and 91
    * - P4
      - M
      - The table of section 8.2 gives the enable of member_pair, due,
@@ -912,3 +915,114 @@ review. Severity is as in section 1, and the findings are listed below.
      - Section 11.1 says so and that the correcting pass absorbs it.
      - check pass of cts_delay.tcl
      - closed in the text of section 11.1
+
+6 Release 1.3 ECO review
+========================
+
+Section 13 of the Specification, the ECO plan of release 1.3, was read
+by one reviewer new to the design, with the requirements, the
+Specification and the RTL patch. The reviewer worked the change through
+the RTL cycle by cycle and proved with SymbiYosys (k-induction) that the
+patched ddc_lcas_sink equals release 1.2's at every output in every
+cycle, with every input free, and that group_complete or group_present is
+1 in every cycle of the patched copy. The same proof with the term
+removed and the reset left at 0 fails at its first step. The gate-level
+edits were checked against the kit's Liberty functions. No functional or
+gate-level fault was found. Severity is as in section 1, with L for a
+fault of the text alone, and the findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 30 15 14
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - M
+     - In five groups the shared gate reaches the enable's pin through a
+       sg13g2_buf_2. If that buffer drove only the enable's pin, moving
+       the pin to the copy would leave it and its net without a load,
+       five cells that serve nothing.
+     - None needed: in each of the five groups the buffer also drives
+       the evaluation (group 0: place20795 drives _166795_ as well as
+       _173260_), so it keeps a load. The ECO stage now stops if any net
+       that it touched is left without a driver or a load, and section
+       13.2 says where the buffer's other load is.
+     - touched-net check of eco_func.tcl, make handoff-parasitics
+     - closed by run 25, where the check passed, and run 26, whose
+       hand-off views count the same drivers without a load as release
+       1.2's
+   * - E2
+     - L
+     - Section 13.4 counted any antenna diode as an added cell but set
+       the limit at 18, so a single diode on one of the five long wires
+       (up to 950 um on one layer against a small gate) fails the ECO's
+       own target.
+     - Section 13.4 allows one diode on each of the five long wires.
+       Sign-off's count of added cells leaves diodes out, so its goal
+       stays at the 18 logic cells and the stage's own count gives the
+       diodes.
+     - goals cells_added and antenna (sign-off), the stage's count
+     - closed by run 25: one diode on group 4's wire, which had none in
+       release 1.2; sign-off counts 18 added cells and antenna passes
+   * - E3
+     - L
+     - Section 13.2 said that the kit's scan flip-flop has no set, but
+       sg13g2_sdfbbp_1 has a set and a reset.
+     - Restated: synthesis maps every register on sg13g2_dfrbpq_1,
+       which has no set, and the ECO keeps the placed sg13g2_sdfrbpq_1,
+       which a flip-flop with a set would replace.
+     - text
+     - closed in the text of section 13.2
+   * - E4
+     - L
+     - The sentences on group_complete stood in section 8.2's list of
+       three registers that may be left stale, although group_complete
+       is never stale (outside the enable it would load the 1 it holds).
+     - Moved after that list as a paragraph of its own.
+     - text
+     - closed in the text of section 8.2
+   * - E5
+     - L
+     - Section 13.2 gave 9,106 registers where section 10.4 gives
+       9,112, and section 9.1 still gave 1,137 or 1,138 flip-flops a
+       chain.
+     - eco_registers.py named only flops that carry their register's
+       name; the six that Yosys numbers are now named after their Q
+       wire, and both netlists hold 9,112. Section 9.1 adds the 1,139
+       of releases 1.1 to 1.3.
+     - eco_registers.py in the ECO stage, own scan shift simulation
+     - closed by run 25 (9,112 registers in both netlists, 6 differ)
+   * - E6
+     - L
+     - Section 13.1 said the patch changes two lines; it also adds a
+       comment.
+     - Said so.
+     - text
+     - closed in the text of section 13.1
+   * - E7
+     - L
+     - Section 13 did not say which RTL the ECO's checks read. Against
+       the unpatched rtl/ the netlist check fails, since group_complete
+       resets to 0 there.
+     - Section 13.1 names signoff/vcat_ddc_eco.toml, which takes the
+       patched copy as the design and its synthesis as the netlist of
+       the equivalence check.
+     - sign-off rtl and equiv checks of the ECO configuration
+     - closed by run 25: equiv and rtl pass
+   * - E8
+     - M
+     - Found by run 25, not by the review. The plan counted the 43 nets
+       whose pins change, but the detailed router also moved the wires
+       of six neighbouring nets, so sign-off counted 49 and the goal of
+       43 failed.
+     - Section 13.4 counts the neighbours, and the goal takes run 25's
+       49, which the release run must repeat since the stage repeats
+       exactly at 8 threads. The stage holds no other net's wires.
+     - goals nets_rerouted (sign-off)
+     - closed by run 25: with the goal of 49, ``--only frozen,goals`` on
+       its views passed; run 26's database is identical

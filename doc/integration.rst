@@ -18,10 +18,15 @@ Figures below that come from the implementation are those of run 23,
 the run of release 1.2 (the whole build by make signoff from a clean
 clone of commit 84fa804, and the sign-off runs on its ECO views at
 commit 038e4e0, which adds recorded figures, reports and documents
-only). Run 23 is signed off: make signoff and the release run at
-038e4e0 ended SIGNOFF PASS. Release 1.2 has the RTL, floorplan, pins,
-grid and budgets of release 1.1 (run 19) and a new clock distribution,
-so only the figures of the layout change.
+only), unless they name run 26. Run 26 is the run of release 1.3, which
+is release 1.2's signed database with one functional ECO of the LCAS
+sink (section 13 of the Specification): 18 cells added, none moved, and
+49 nets rerouted. The ECO changes no port, pin, region, budget or clock
+tree. The whole sign-off run of run 25, the trial of the same ECO whose
+database equals run 26's, gave figures within 0.3 ps of release 1.2's,
+so the figures of run 23 below hold for release 1.3 too. Release 1.3 is
+not signed off yet: run 26's sign-off runs were ended before their
+verdicts. The hand-off views are release 1.3's.
 
 2 Clocks
 ========
@@ -447,7 +452,8 @@ shift  fast_1p32V_m40C  19.434 ns    0.076 ns
 10 Known Limitations
 ====================
 
-The limitations below apply to the views of run 23.
+The limitations below apply to the views of release 1.3 (run 26), whose
+timing equals run 23's.
 
 * The registers on clk port paths spread up to 0.414 ns from the mean
   arrival at the slow corner (0.239 ns typical, 0.205 ns fast), within
@@ -460,10 +466,16 @@ The limitations below apply to the views of run 23.
   within the full 5.3 ns budget of section 4.2; it has no margin to give.
 * The hand-off SDC and the insertion delays of section 2 belong to this
   layout and change with every new routing.
-* The Liberty views model the func mode only, and there is no typical
-  view.
-* Timing analysis of the views of run 15 reported 204 drivers without
-  parasitics, not broken down then and not counted on run 19's or run
-  23's. The 655
-  of run 08 were the outputs of the clock tree's load cells, 192 other
-  cell outputs without a load and nine AHB inputs that reach no cell.
+* There is no typical Liberty view. The shift views carry no arcs for
+  scan_en and test_mode, which both modes hold by case analysis
+  (section 9.1).
+* Timing analysis of release 1.3's views (make handoff-parasitics in
+  run 26, at each of the three corners) finds 229 drivers without
+  parasitics, none of them with
+  a load, so none has a wire to extract: nine AHB inputs that reach no
+  cell (ahb_haddr[1:0], ahb_htrans[0] and ahb_hwdata[31:26]), 192 logic
+  cells whose outputs nothing reads (128 sg13g2_nand2_1 and 64
+  sg13g2_inv_1 on u_xbar_out.channel_a and channel_b, which a keep
+  attribute holds in the netlist), and 28 clock buffers that the clock
+  tree passes left without a load. Run 23's views give the same 229.
+  Every net with a load has parasitics at every corner.

@@ -1145,7 +1145,13 @@ from a clean checkout of commit 84fa804 with the same RTL and the clock
 distribution of section 11.1, signed with the configuration of commit
 038e4e0, which adds recorded figures, reports and documents only. It is
 signed off: ``make signoff`` and the release run of ``signoff`` at that
-commit ended SIGNOFF PASS on run 23's views. The routed layouts give the figures below.
+commit ended SIGNOFF PASS on run 23's views. Release 1.3 is run 26,
+release 1.2's database rebuilt and edited by the functional ECO of
+section 13, with the RTL change of sections 4.5 and 8.2 as a patch. It
+is not signed off yet. The
+routed layouts of releases 1.1 and 1.2 give the figures below; the ECO
+adds 18 cells to release 1.2's and leaves these figures within their
+last digit.
 
 =========================================== ============== ==============
 Figure                                      Run 19 (1.1)   Run 23 (1.2)

@@ -26,6 +26,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 22    52e76d8 ECO          +0.055    0          +0.076   0          0     48,926      --
 23    84fa804 ECO          +0.055    0          +0.076   0          0     48,926      --
 24    (7)     global route +0.127    0          +0.097   0          --    48,926      --
+25    (8)     ECO          +0.055    0          +0.076   0          0     48,944      --
+26    (9)     ECO          +0.055    0          +0.076   0          0     48,944      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -58,6 +60,17 @@ same command as run 15 on commit 053ddd4, was stopped in detailed routing.
 (7) Run 22's placement, the clock tree of commit 8724544 with the
 latency cut taken from clk's delay strings only, and its global route;
 the figures are that stage's after repair.
+
+(8) Run 23's ECO database with the functional ECO stage of commit
+ea1a5c8 (release 1.3's change) in a build folder of its own; the figures
+are its whole sign-off run, with the recovery of rst_n as WNS, and the
+logic cells are release 1.2's 48,926 and the 18 that the ECO added.
+
+(9) Release 1.3: the base flow of ``make signoff`` in a clean clone of
+ebf500c, then ``make signoff`` at 6de5ca5 in that clone, which ran the
+functional ECO on the rebuilt release 1.2 database. Its sign-off runs
+were ended before their verdicts; its database equals run 25's, whose
+figures the row repeats.
 
 Run 20 rebuilt release 1.1 (commit 41ae56e, flow of 870de4a); its
 figures are the ECO stage's own with its extraction, and its sign-off
@@ -139,3 +152,10 @@ Records:
 * ``24_clk_bus_string_cut.rst``: the latency cut taken from clk's delay
   strings only (review finding D4), judged through global routing on
   run 22's placement.
+* ``25_eco_trial.rst``: the functional ECO of release 1.3 tried on run
+  23's database, its three stopped trials, and its whole sign-off run,
+  which counted six neighbouring nets that the plan had missed.
+* ``26_release_1_3.rst``: release 1.3, the rebuild of release 1.2's
+  database, the functional ECO on it and the own scripts, with its
+  sign-off runs ended before their verdicts (pictures
+  ``26_eco_die.png`` and ``26_eco_cells.png``).

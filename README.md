@@ -15,54 +15,72 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
 release 1.2 before fill. It was drawn from run 22's database; run 23's,
-the release run, is identical byte for byte and drew the same picture
-(`runs/23_release_1_2.rst`). The root clock gates and their enable
-logic sit in the centre band.
+the release run of release 1.2, is identical byte for byte and drew the
+same picture (`runs/23_release_1_2.rst`). The root clock gates and their
+enable logic sit in the centre band.
 
-**Status: release 1.2, signed off.** Release 1.2 is the views of run 23,
-`make signoff FLOW_THREADS=8 JOBS=8` in a clean clone of commit 84fa804
-beside the lock, signed at commit 038e4e0 on those views. The flow took
-2 h 38 min to the hand-off views at 8 threads and repeated run 22 byte
-for byte. At 84fa804 its `make signoff` passed 29 groups, every own
-script and the hand-off check, and failed the record group on one
-figure, excepted_endpoints (925 against the 935 recorded from release
-1.1), which run 22's whole sign-off run had renewed in commit b72c925.
-In the clone, checked out at 038e4e0, `make signoff` found every view up
-to date, ran the sign-off command, the own scripts (their earlier
-outputs removed first) and the hand-off check again, and ended
-`SIGNOFF PASS` (30 groups passed, the lock group among them, and the
-record group 25 of 25; frozen, rebuilt, levels and faults not
-applicable) with every own script passing and `HANDOFF TIMING PASS`
-(all 24 figures equal to sign-off to 0.1 ps); `signoff run
-signoff/vcat_ddc.toml --release` on the same views and from the same
-commit ended `SIGNOFF PASS` under the release bars (30 groups passed,
-record 25 of 25). Commits after 84fa804 change records, reports, the
-clock report and documents, and no input of a flow stage, so release 1.2
-rebuilds from commit 84fa804 with `make signoff` in a clean clone and is
-signed with the configuration of 038e4e0.
+![Cells added by the functional ECO of release 1.3 (run 26)](runs/26_eco_cells.png)
 
-Release 1.2 recovers clock power on release 1.1's design (section 11.1 of
-the specification): the tree builder's 999 buf_16 delay buffers are
-rebuilt as strings of delay cells, the 1,678 buffers that drive only
-clock pins are sized to their load, every delay string ends 0.45 ns
-earlier, and the port step runs three passes. The ECO repairs antennas
-after its repair rounds and after its electrical checks rather than
-after every reroute, and takes 53 minutes instead of 97 (run 20).
+Release 1.3 is release 1.2's signed database with one functional ECO.
+The picture (`make eco-picture`, run 26) rings the 18 cells that it
+added in the band between the second and third rows of banks, and the
+antenna diode that it added beside a clock gate's enable pin at the
+south edge (`runs/26_eco_die.png` shows the whole die).
 
-Release 1.1 (run 19, `make signoff` in a clean clone of commit 1381ab5,
-signed with the configuration of 870de4a) stays buildable from commit
-1381ab5. Release 1.0 (run 15, commit 2a6970d) was not signed off and is
-superseded.
+**Status: release 1.2 is the signed release; release 1.3 is built and
+not yet signed off.** Release 1.3 is run 26: the base flow of `make
+signoff FLOW_THREADS=8 JOBS=8` in a clean clone of commit ebf500c beside
+the lock, whose databases equal run 23's byte for byte, then the clone
+checked out at commit 6de5ca5 and `make signoff` again, which found
+release 1.2's database up to date and built the functional ECO and
+release 1.3's hand-off views. Its database equals that of run 25, the
+trial of the same stage on run 23's database, byte for byte. Run 25's
+whole sign-off run of `signoff/vcat_ddc_eco.toml` passed 29 groups and
+failed the goals group on nets_rerouted (49 against the plan's first
+43, section 13.4 of the specification); with the corrected goals of
+6de5ca5, `--only frozen,goals` on the same views passed both. Run 26's
+sign-off runs (release 1.2's configuration, the ECO's, and `--release`)
+and the power and chip-select scripts were ended after about 100
+minutes, before their verdicts, when the session that ran them was
+restarted; the scan, reset, BIST, gated-flop and utilization scripts had
+passed on the ECO's netlist. Release 1.3 is signed off once `make
+signoff` and `--release` end SIGNOFF PASS on its views. Commits after
+ebf500c change no input of release 1.2's flow stages, so release 1.3
+rebuilds from commit 6de5ca5 with `make signoff` in a clean clone.
 
-One target of release 1.2 is met only as a lower figure with its cause:
-the recovery of rst_n into the register file, +0.055 ns against release
-1.1's +0.117 ns. Its capture register, u_regs.overrun_count[95], is
-clocked 0.47 ns before the clock's mean, near the early edge of the port
-registers' 0.5 ns window, and rst_n reaches it through 3.03 ns of reset
-buffering (`runs/22_release_candidate.rst`, section 3). Setup of the
-data paths, +0.125 ns against release 1.1's +0.136 ns, stays above the
-+0.117 ns of the target, and hold, +0.076 ns, is above release 1.1's
-+0.038 ns.
+Release 1.3 makes the RTL change of review finding P3 as a functional
+ECO on release 1.2's routed database (section 13 of the specification).
+In the LCAS sink, group_complete resets to 1, its value at rest, and
+leaves the group enable, which changed no output. The change is the
+patch `eco/ddc_lcas_sink.patch`, which make applies to a copy of `rtl/`,
+so `rtl/` and every script of release 1.2's flow stay as they were and
+make still rebuilds release 1.2's database. The ECO stage
+(`flow/scripts/eco_func.tcl`) adds an inverter ahead of and after each
+group_complete flip-flop, which now holds the complement, and a copy of
+the gate that reads group_complete, with group_complete at 1, that
+drives the enable. It places the 18 cells in free sites with every
+other cell locked and reroutes only their nets. `signoff/vcat_ddc_eco.toml`
+signs it against release 1.2's database with a `[frozen]` table
+(pins, pin order, outline, clock tree and placement kept) and the plan's
+counts as goals.
+
+Release 1.2 (run 23, `make signoff` in a clean clone of commit 84fa804,
+signed with the configuration of 038e4e0) is the signed release and the
+start database of release 1.3, and rebuilds from 84fa804, and `make signoff` at any later
+commit still signs its configuration (`signoff/vcat_ddc.toml`) on its
+views. Release 1.1 (run 19, commit 1381ab5, signed with the
+configuration of 870de4a) stays buildable from 1381ab5. Release 1.0
+(run 15, commit 2a6970d) was not signed off and is superseded.
+
+One target of releases 1.2 and 1.3 is met only as a lower figure with
+its cause: the recovery of rst_n into the register file, +0.055 ns
+against release 1.1's +0.117 ns. Its capture register,
+u_regs.overrun_count[95], is clocked 0.47 ns before the clock's mean,
+near the early edge of the port registers' 0.5 ns window, and rst_n
+reaches it through 3.03 ns of reset buffering
+(`runs/22_release_candidate.rst`, section 3). The ECO leaves it
+unchanged. Setup of the data paths, +0.125 ns, stays above the +0.117 ns
+of the target, and hold, +0.076 ns, is above release 1.1's +0.038 ns.
 
 ## Targets and results
 
@@ -73,40 +91,43 @@ or the own scripts on run 19's ECO views (`make signoff` at commit
 of commit 84fa804, signed at 038e4e0, unless the row says otherwise.
 The clock report rows are `make clock-report-signed` (the ECO database
 with the ECO stage's extraction; release 1.2's from the script of commit
-80a9d10 on run 23's views).
+80a9d10 on run 23's views). Release 1.3's figures are those of run 25's whole
+sign-off run or of run 26's own scripts, as each row says; the two
+databases are identical byte for byte, and run 26's sign-off runs were
+ended before their verdicts.
 
-| Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) |
-|---|---|---|---|
-| Full-load standard-cell power, own script | <= 53.3 mW for release 1.2 | 66.68 mW | 50.72 mW (-23.9%) |
-| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 mW) | 8.19% (4.156 mW) |
-| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 mW) | 40.04% (20.307 mW) |
-| Sign-off power, full load (typical) | recorded | 66.43 mW | 50.49 mW |
-| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112) |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | 0 and 0 |
-| Mean insertion delay of clk, slow / fast (own clock report) | <= 5.0 ns slow (section 11.1) | 5.168 / 2.034 ns, a miss | 4.832 / 1.898 ns |
-| Insertion delay of clk by branch, slow / fast (own clock report) | reported | slow only | branch means 4.223 to 5.498 ns slow, 1.687 to 2.160 ns fast; every pin 3.924 to 6.319 ns slow, 1.568 to 2.455 ns fast |
-| Setup, signed off | >= 0; release 1.2: >= +0.117 ns, recovery included | +0.136 ns | +0.125 ns (g_bank[6].u_bank.head_pointer to u_xbar_out.out_data[11]) |
-| Recovery (rst_n), signed off | >= 0; release 1.2: >= +0.117 ns or listed with its cause | +0.117 ns | +0.055 ns, lower: see the status above |
-| Hold and removal, signed off | >= 0; release 1.2: hold >= +0.038 ns | hold +0.038 ns, removal +0.210 ns | hold +0.076 ns, removal +0.212 ns |
-| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 / 0.259 / 0.210 ns (slow, typical, fast) | 0.414 / 0.239 / 0.205 ns |
-| Clock slew at typical | <= 150 ps | 134.8 ps | 136.3 ps |
-| Fanout, capacitance, slew | Liberty limits | no pin over | no pin over |
-| Global routing overflow | 0 | 0 | 0 |
-| Detailed routing | no violation | 0 | 0 |
-| Antennas | none over the ratio | 0 nets | 0 nets |
-| Static IR drop at full-load power | <= 1.6% | 0.74% VDD (8.91 mV), 0.77% VSS (9.25 mV) | 0.58% VDD (6.97 mV), 0.61% VSS (7.34 mV) |
-| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | 11.354 |
-| Testbench runs on the RTL; gate-level runs | all pass | 8 of 8; 16 of 16 | 8 of 8; 16 of 16 |
-| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | pass (27 of 30, 18 of 20) |
-| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | 48,926 (same RTL) |
-| Utilization at floorplan (with every cell) | 53% | 53.04% (57.76%) | 53.04% (56.66%) |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | 8 chains of 1,139 flops |
-| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) |
-| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps |
-| Clock wire (`make clock-layers`) | none on Metal4 over a bank | 793 mm (run 20, the rebuild of release 1.1) | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks |
-| Flow, 8 threads | within a session | 2 h 56 min to the ECO views (run 20) | 2 h 32 min to the ECO views, 2 h 38 min to the hand-off views |
-| ECO stage | -- | 97 min (run 20) | 53 min |
+| Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (runs 25, 26), not signed off |
+|---|---|---|---|---|
+| Full-load standard-cell power, own script | <= 53.3 mW for release 1.2 | 66.68 mW | 50.72 mW (-23.9%) | not run (run 26 ended first) |
+| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 mW) | 8.19% (4.156 mW) | not run |
+| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 mW) | 40.04% (20.307 mW) | not run |
+| Sign-off power, full load (typical) | recorded | 66.43 mW | 50.49 mW | 50.48 mW (run 25) |
+| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112, run 26) |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | 0 and 0 | not run |
+| Mean insertion delay of clk, slow / fast (own clock report) | <= 5.0 ns slow (section 11.1) | 5.168 / 2.034 ns, a miss | 4.832 / 1.898 ns | clock tree kept (frozen check, run 25); not measured again |
+| Insertion delay of clk by branch, slow / fast (own clock report) | reported | slow only | branch means 4.223 to 5.498 ns slow, 1.687 to 2.160 ns fast; every pin 3.924 to 6.319 ns slow, 1.568 to 2.455 ns fast | not measured again |
+| Setup, signed off | >= 0; release 1.2: >= +0.117 ns, recovery included | +0.136 ns | +0.125 ns (g_bank[6].u_bank.head_pointer to u_xbar_out.out_data[11]) | +0.1253 ns (run 25, same endpoint) |
+| Recovery (rst_n), signed off | >= 0; release 1.2: >= +0.117 ns or listed with its cause | +0.117 ns | +0.055 ns, lower: see the status above | +0.0545 ns (run 25), lower: as release 1.2 |
+| Hold and removal, signed off | >= 0; release 1.2: hold >= +0.038 ns | hold +0.038 ns, removal +0.210 ns | hold +0.076 ns, removal +0.212 ns | hold +0.0760 ns, removal +0.2121 ns (run 25) |
+| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 / 0.259 / 0.210 ns (slow, typical, fast) | 0.414 / 0.239 / 0.205 ns | 0.414 ns slow (run 25) |
+| Clock slew at typical | <= 150 ps | 134.8 ps | 136.3 ps | 136.3 ps (run 25) |
+| Fanout, capacitance, slew | Liberty limits | no pin over | no pin over | no pin over (run 25) |
+| Global routing overflow | 0 | 0 | 0 | 0 (incremental, run 25) |
+| Detailed routing | no violation | 0 | 0 | 0 (run 25) |
+| Antennas | none over the ratio | 0 nets | 0 nets | 0 nets, one diode added (run 25) |
+| Static IR drop at full-load power | <= 1.6% | 0.74% VDD (8.91 mV), 0.77% VSS (9.25 mV) | 0.58% VDD (6.97 mV), 0.61% VSS (7.34 mV) | 0.61% VSS (7.34 mV, run 25) |
+| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) | pass (run 25; equivalence against the patched RTL's synthesis) |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | 11.354 | 11.354 (run 25) |
+| Testbench runs on the RTL; gate-level runs | all pass | 8 of 8; 16 of 16 | 8 of 8; 16 of 16 | 8 of 8 on the patched RTL; 16 of 16 (run 25) |
+| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | pass (27 of 30, 18 of 20) | pass (27 of 30, 18 of 20, run 25) |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | 48,926 (same RTL) | 48,926 and the 18 that the ECO added (not counted again) |
+| Utilization at floorplan (with every cell) | 53% | 53.04% (57.76%) | 53.04% (56.66%) | 53.04% (56.67%, run 26) |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | 8 chains of 1,139 flops | 8 chains of 1,139 flops, order unchanged (run 26) |
+| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (run 26: 1,299 shift cycles; 84 control bits known; 20,497 cycles, the stuck bit in bank 5 reported) |
+| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps | not run (run 26 ended first) |
+| Clock wire (`make clock-layers`) | none on Metal4 over a bank | 793 mm (run 20, the rebuild of release 1.1) | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks | not measured again |
+| Flow, 8 threads | within a session | 2 h 56 min to the ECO views (run 20) | 2 h 32 min to the ECO views, 2 h 38 min to the hand-off views | release 1.2's flow 2 h 58 min (run 26, beside run 25), then 31.5 min to release 1.3's views |
+| ECO stage | -- | 97 min (run 20) | 53 min | functional ECO 18.8 min (run 26) |
 
 ## Known weaknesses
 
@@ -128,15 +149,31 @@ The following are not caught by any check of the project:
   follows it; sign-off found no pin over a limit.
 * Review findings D1 (macro clock taps chosen before the later tree
   edits), D4 (the latency cut also shortens clk_bus's strings; run 24
-  takes the fix through global routing, not into this release), D5 (22
-  delay strings too short to take the whole cut) and C1, C8, C9 and P3
-  stay open in `doc/design_review.rst`, each with its reason.
+  takes the fix through global routing, not into a release), D5 (22
+  delay strings too short to take the whole cut) and C1, C8 and C9 stay
+  open in `doc/design_review.rst`, each with its reason. P3's change is
+  made by the release 1.3 ECO, which is not signed off yet.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* Two terms of the LCAS sink's new group enable (the completed flag,
-  implied by the group being present, and the evaluated flag, never read
-  while stale) change no output, so a mutant in either cannot be caught
-  (design review P3).
+* The evaluated term of the LCAS sink's group enable changes no output
+  (an evaluated flag left at 1 is never read), so a mutant in it cannot
+  be caught. The sign-off draw holds none, and release 1.3 removed the
+  other such term. Five mutants of the draw survive in releases 1.2 and
+  1.3 alike: 3 and 12 (u_align.visit_active and the write-side reset
+  synchronizer's first stage without reset), 29 and 107 (terms of the
+  reassembly's due and step conditions) and 106 (a group enable held
+  high, which changes no port). The testbench is locked, and they have
+  no better test yet; the bars (26 of 30 and 14 of 20) pass with 27 and
+  18.
+* The functional ECO holds no other net's wires: the detailed router
+  moved the wires of six neighbouring nets (49 rerouted where the change
+  reconnects 43). Its gate edits are written for the two gate kinds
+  that read group_complete in release 1.2's netlist (sg13g2_nor2b and
+  sg13g2_nand3b), and the stage stops on any other.
+* The netlist holds 192 logic cells whose outputs nothing reads (on
+  u_xbar_out.channel_a and channel_b, kept by a keep attribute) and 28
+  clock buffers that the clock tree passes left without a load; they
+  cost area and some power. `make handoff-parasitics` lists them.
 * The testbench's runs took 33.6 to 56.3 s together in the sign-off
   runs on the views of runs 22 and 23 (rtl_simulation_s), depending on
   the machine's load, against the 40 s that sign-off notes for them,
@@ -149,7 +186,7 @@ The following are not caught by any check of the project:
 The project needs the installed `signoff` command, which is its sign-off
 (`signoff help`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
 with read_slang, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur
+KLayout, Python 3 with pytest, GNU patch, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur
 (Debian package `rumur`).
 
 ## Test
@@ -160,7 +197,9 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the formal proof of the core reset
 synchronizer (`make formal`), `signoff run signoff/vcat_ddc.toml
---only lock,design,bench,coverage,mutants`, the chip-select script, the flow through placement with its
+--only lock,design,bench,coverage,mutants`, `signoff run
+signoff/vcat_ddc_eco.toml --only lock,design,bench,mutants` on the
+patched copy of the RTL (`make eco-rtl`), the chip-select script, the flow through placement with its
 checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, and the floorplan and scan targets), and
 `signoff run --early` on the placed database. It ends with a line
@@ -169,17 +208,26 @@ legality, supply connections, and the floorplan and scan targets), and
 `SIGNOFF PARTIAL` or `OPEN`, with every miss listed in `signoff/pending`.
 
 `make model` runs the two Murphi protocol models (outside CI). `make`
-builds the hand-off views in `build/handoff/` from a clean checkout: GDS,
-LEF, Liberty at the slow and fast corners, the netlist with and without
-supply pins, SPEF and stand-alone SDC by mode and corner, and the scan
-chain order. `make signoff` then runs `signoff run signoff/vcat_ddc.toml`
-and the project's own scripts: scan shift through every chain, the
+builds the hand-off views of release 1.3 in `build/handoff/` from a clean
+checkout: release 1.2's database first, then the functional ECO on it
+(`make eco-func`: the patched RTL copy, its synthesis, the check of
+`flow/scripts/eco_registers.py` that only the six group_complete
+registers changed, and the ECO stage), and from its database the GDS,
+LEF, Liberty of the func and shift modes at the slow and fast corners,
+the netlist with and without supply pins, SPEF and stand-alone SDC by
+mode and corner, and the scan chain order. `make signoff` then runs
+`signoff run signoff/vcat_ddc.toml` on release 1.2's views beside the
+ECO stage, `signoff run signoff/vcat_ddc_eco.toml` on the ECO's views,
+and the project's own scripts on the ECO's views: scan shift through every chain, the
 four-state reset check and the memory BIST on the netlist
 (`scripts/netlist/`), power ratios, gated flops, clocked flops by unit
 and utilization (`scripts/power/`), the chip selects of unprovisioned
 banks (`scripts/selects/`), and `make handoff-check`, which times the
 hand-off views alone in plain OpenSTA sessions and compares every WNS
-and WHS with the sign-off command's. `make clock-report` and
+and WHS with the sign-off command's, and `make handoff-parasitics`,
+which counts the drivers without parasitics on the hand-off views by
+kind and fails on one that has a load. `make eco-picture` draws the ECO's
+database with the added cells ringed. `make clock-report` and
 `make clock-report-signed` report the clock tree of the tree stage and of
 the signed database (insertion delay by clock and by branch at the slow
 and fast corners, the port registers' spread, and
@@ -202,7 +250,8 @@ reset synchronizer (`flow/formal/`).
 | model/ | Murphi protocol models and the Python reference model |
 | tests/cases/ | directed cases written by the reference model |
 | flow/ | constraints by mode, ORFS configuration and the Tcl stages |
-| signoff/ | sign-off configuration, locked limits and pending list |
+| signoff/ | sign-off configurations of release 1.2 and of the release 1.3 ECO, locked limits and pending list |
+| eco/ | RTL patch of the release 1.3 ECO, applied by make to a copy of rtl/ |
 | scripts/ | CI steps, floorplan check and the project's own netlist, power and chip-select scripts |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | table of runs and a record of each run that decided something |
