@@ -24,8 +24,8 @@ enable logic sit in the centre band.
 Release 1.3 is release 1.2's signed database with one functional ECO.
 The picture (`make eco-picture`, run 26) rings the 18 cells that it
 added in the band between the second and third rows of banks, and the
-antenna diode that it added beside a clock gate's enable pin at the
-south edge (`runs/26_eco_die.png` shows the whole die).
+antenna diode that it added beside group 4's enable logic at the south
+edge (`runs/26_eco_die.png` shows the whole die).
 
 **Status: release 1.2 is the signed release; release 1.3 is built and
 not yet signed off.** Release 1.3 is run 26: the base flow of `make
