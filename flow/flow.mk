@@ -25,7 +25,7 @@ define stage
 	$(OPENROAD) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(2).tcl
 endef
 
-.PHONY: synth floorplan place cts route final handoff eco picture eco-picture flow-ci clock-layers
+.PHONY: synth floorplan place cts route final handoff eco picture flow-ci clock-layers
 
 # ---------------------------------------------------------------
 # Synthesis through the flow scripts
@@ -102,8 +102,6 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 export FLOW_FINAL = $(abspath $(FLOW_DIR))/final
 export FLOW_ECO   = $(abspath $(FLOW_DIR))/eco
-export FLOW_FUNC_ECO      = $(abspath $(FLOW_DIR))/eco_func
-export FLOW_FUNC_ECO_SPEF = $(FLOW_RESULTS)/9_eco_func.spef
 FLOW_OBJECTS      = $(abspath $(FLOW_DIR))/objects/ihp-sg13g2/vcat_ddc/base
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/scripts/global_route.tcl $(STAGE_COMMON)
@@ -144,10 +142,9 @@ final: $(FLOW_FINAL)/vcat_ddc.gds
 # Hand-off views
 # ---------------------------------------------------------------
 
-# Release 1.3 is signed on the functional ECO's database, which starts
-# from the timing ECO's of release 1.2
-export FLOW_SIGNED      = $(FLOW_FUNC_ECO)
-export FLOW_SIGNED_SPEF = $(FLOW_FUNC_ECO_SPEF)
+# The signed database is the ECO stage's
+export FLOW_SIGNED      = $(FLOW_ECO)
+export FLOW_SIGNED_SPEF = $(FLOW_RESULTS)/7_eco.spef
 
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
@@ -233,7 +230,7 @@ handoff: $(HANDOFF_VIEWS)
 # A plain OpenSTA session on the hand-off views alone must give the figures
 # that sign-off reported for the same layout, within HANDOFF_TOLERANCE_PS.
 # SIGNOFF_TIMING is the timing folder of that sign-off run.
-SIGNOFF_TIMING     ?= build/signoff/vcat_ddc_eco/timing
+SIGNOFF_TIMING     ?= build/signoff/vcat_ddc/timing
 HANDOFF_CHECK_DIR  ?= $(HANDOFF_DIR)/check
 HANDOFF_TOLERANCE_PS = 5
 HANDOFF_STA         = sta -no_init -no_splash -exit -threads 1
@@ -311,55 +308,6 @@ $(FLOW_ECO)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.odb
 eco: $(FLOW_ECO)/vcat_ddc.gds
 
 # ---------------------------------------------------------------
-# Functional ECO of release 1.3
-# ---------------------------------------------------------------
-
-# The patches in eco/ go onto a copy of rtl/, which is synthesised with
-# the flow's own script for the equivalence check. The ECO stage edits
-# the routed database of release 1.2 and reroutes only what it touched.
-ECO_DIR              = build/eco
-ECO_PATCHES          = $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_DIR        = $(abspath $(ECO_DIR))/synth
-export ECO_SYNTH     = $(ECO_SYNTH_DIR)/results/ihp-sg13g2/vcat_ddc/base/1_2_yosys.v
-export ECO_START_SPEF = $(FLOW_RESULTS)/7_eco.spef
-
-$(ECO_DIR)/rtl/patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
-	rm -rf $(ECO_DIR)/rtl
-	@mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/rtl
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-$(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl/patched
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = ["$(ECO_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
-
-$(ECO_SYNTH): $(ECO_DIR)/rtl/patched $(SDC_FILE) flow/config.mk flow/scripts/synth.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(ECO_SYNTH_DIR) NUM_CORES=$(FLOW_THREADS) \
-	  VERILOG_FILES="$$(ls $(abspath $(ECO_DIR))/rtl/*.sv | sort | tr '\n' ' ')" synth
-
-# The stage edits the six group_complete registers and their readers
-# only, so any other register that the patch changes stops it
-ECO_REGISTERS = 'u_lcas_sink\.group_complete\[[0-5]\]'
-
-$(FLOW_FUNC_ECO)/vcat_ddc.odb: $(FLOW_ECO)/vcat_ddc.odb $(ECO_SYNTH) flow/scripts/eco_func.tcl flow/scripts/eco_registers.py \
-                               $(STAGE_COMMON)
-	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; python3 flow/scripts/eco_registers.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_SYNTH) --expect $(ECO_REGISTERS) \
-	  | tee $(FLOW_LOGS)/9_eco_registers.log
-	$(call stage,9_eco_func,eco_func)
-
-$(FLOW_FUNC_ECO)/vcat_ddc.gds: $(FLOW_FUNC_ECO)/vcat_ddc.odb
-	$(call stream,$(FLOW_FUNC_ECO),9_gds)
-
-.PHONY: eco-rtl eco-synth eco-func
-eco-rtl: $(ECO_DIR)/rtl/patched $(ECO_DIR)/design.json
-eco-synth: $(ECO_SYNTH)
-eco-func: $(FLOW_FUNC_ECO)/vcat_ddc.gds $(ECO_DIR)/design.json
-
-# ---------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------
 
@@ -378,28 +326,6 @@ picture: flow/scripts/picture.tcl flow/scripts/picture.py
 	  --reference-dir $(FLOW_OBJECTS) --map-files $(PLATFORM_DIR)/sg13g2.map
 	klayout -zz -rd tech_file=$(FLOW_OBJECTS)/picture.lyt -rd in_def=$$(realpath $(PICTURE_DEF)) \
 	  -rd out_png=$(FLOW_REPORTS)/vcat_ddc_$(PICTURE_STAGE).png -rd width=900 -rd height=615 \
-	  -r flow/scripts/picture.py
-
-# The functional ECO's database with the cells that it added ringed, over
-# the whole die and in a window around them
-ECO_PICTURE_DEF   = $(FLOW_OBJECTS)/picture_eco_func.def
-ECO_PICTURE_CELLS = $(FLOW_REPORTS)/9_eco_func_cells.txt
-
-eco-picture: $(FLOW_FUNC_ECO)/vcat_ddc.odb flow/scripts/picture.tcl flow/scripts/picture.py
-	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
-	PICTURE_STAGE=eco_func PICTURE_DEF=$(ECO_PICTURE_DEF) \
-	  $(OPENROAD) -log $(FLOW_LOGS)/eco_picture.log flow/scripts/picture.tcl
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(FLOW_OBJECTS)/picture.lyt \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
-	  --reference-dir $(FLOW_OBJECTS) --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd tech_file=$(FLOW_OBJECTS)/picture.lyt -rd in_def=$$(realpath $(ECO_PICTURE_DEF)) \
-	  -rd marks=$(ECO_PICTURE_CELLS) -rd ring_um=40 \
-	  -rd out_png=$(FLOW_REPORTS)/vcat_ddc_eco_func.png -rd width=900 -rd height=615 \
-	  -r flow/scripts/picture.py
-	klayout -zz -rd tech_file=$(FLOW_OBJECTS)/picture.lyt -rd in_def=$$(realpath $(ECO_PICTURE_DEF)) \
-	  -rd marks=$(ECO_PICTURE_CELLS) -rd ring_um=3 -rd window=marks \
-	  -rd out_png=$(FLOW_REPORTS)/vcat_ddc_eco_func_cells.png -rd width=900 -rd height=615 \
 	  -r flow/scripts/picture.py
 
 # ---------------------------------------------------------------

@@ -47,13 +47,6 @@ step "reset synchronizer proof" make --no-print-directory formal
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci run signoff/vcat_ddc.toml --only lock,design,bench,coverage,mutants -j "$JOBS"
 
-# The release 1.3 ECO's patched copy of the RTL against the same bench
-eco_function() {
-  make --no-print-directory eco-rtl &&
-    signoff_step build/signoff/ci_eco run signoff/vcat_ddc_eco.toml --only lock,design,bench,mutants -j "$JOBS"
-}
-step "sign-off on the ECO's RTL: lock, design, bench, mutants" eco_function
-
 step "chip selects of unprovisioned banks" make --no-print-directory unprovisioned-selects
 
 # ---------------------------------------------------------------
