@@ -94,7 +94,9 @@ bus. Bytes are dropped while rst_bus_n or rst_n is asserted, while no
 timeslot is provisioned, and until the first bus_c1 after either of
 these ends. A bus_c1 in any cycle sets the timeslot counter to 0, so a
 bus_c1 out of step with the frame moves every timeslot and the
-provisioned ones lose lock.
+provisioned ones lose lock. On a path failure (AIS-P or LOP-P) the
+pointer processor must go on marking the timeslot's SPE and J1 bytes and
+send all-ones, so that the member loses multiframe lock.
 
 3 Output Stream
 ===============
@@ -339,9 +341,13 @@ Bits   Field         Access Reset  Description
 0      locked        RO     0      multiframe lock
 1      held_out      RO     0      held out of the read limit for delay
 3:2    reserved
-7:4    decoded_ctrl  RO     0      CTRL of the last good packet
+7:4    decoded_ctrl  RO     0      CTRL of the last good packet, 0 in a
+                                   group without LCAS
 15:8   sq            RO     0      accepted SQ
-19:16  applied_ctrl  RO     0      CTRL in force at the read position
+19:16  applied_ctrl  RO     0      CTRL in force at the read position,
+                                   which a failed member keeps. NORM in a
+                                   group without LCAS once the member has
+                                   an SQ, 0 in groups 6 and 7
 31:20  reserved
 ====== ============= ====== ====== =======================================
 
@@ -356,7 +362,10 @@ Bits   Field      Access Reset  Description
 0      reading    RO     0      the group issues rounds
 1      loa        RO     0      loss of alignment
 3:2    reserved
-7:4    x          RO     0      X in force at the read position
+7:4    x          RO     0      number of payload members (section 4.2
+                                of the Specification), which is X in
+                                force at the read position while the
+                                group reads
 31:8   reserved
 ====== ========== ====== ====== ==========================================
 
@@ -446,6 +455,8 @@ timeslot                                        the next cycle
 Change of lcas_enable of a group with           as unprovisioning every member of the
 provisioned members                             group, then provisioning them in the next
                                                 cycle
+Write of TS_CONFIG or GROUP_CONFIG that leaves  no effect
+its value unchanged
 Provisioning write while BIST is active         not blocked. The register takes the value
                                                 at once, the timeslot stays out of
                                                 operation while the run lasts, and
@@ -519,6 +530,9 @@ rst_bus_n during traffic                        the FIFO is flushed, every provi
                                                 timeslot raises LOM and reacquires, rounds
                                                 already issued leave, the AHB port is
                                                 unaffected
+TS_CONFIG write that takes effect between the   whether that timeslot's LOM bit is set is
+assertion of rst_bus_n and the setting of the   free
+LOM alarms
 AHB transfer in the first cycle after rst_n     taken. A write takes effect, and where it
 rises                                           reaches logic still in reset, when that
                                                 logic is released

@@ -357,10 +357,13 @@ change.
 ------------------
 
 Bit lcas_mst[12g + s] reports the member of group g with accepted SQ s.
-It is 0 (OK) when a provisioned member of group g with accepted SQ s is
-locked, is not held out for delay, and had a good CRC in its last packet.
-It is 1 (FAIL) in every other case, and after reset. Sequence numbers
-from 12 to 255 are reported nowhere.
+The accepted SQ is the SQ of the last good packet, or without LCAS of the
+last complete packet. The bit is 0 (OK) when a provisioned member of
+group g with accepted SQ s is locked, is not held out for delay, and had
+a good CRC in its last packet. The last packet is the last one checked,
+also when it came before a loss of lock. It is 1 (FAIL) in every other
+case, and after reset. Sequence numbers from 12 to 255 are reported
+nowhere.
 
 A member's packet is fresh from a good packet until the next evaluation
 of its group, and a bad packet or LOM clears it. An LCAS group that
@@ -396,9 +399,9 @@ In a group whose lcas_enable is 0, the CRC is not checked, no CRC error
 is counted and CTRL is ignored, so every provisioned member counts as
 NORM. SQ is taken from every complete packet and applies at its boundary
 like an LCAS change, except the first SQ after lock, which applies at
-once. The group reads only while every provisioned member is locked and
-has an SQ. Its MST bits follow section 4.5 without the CRC condition,
-and its RS-Ack never toggles.
+once. A loss of lock clears the member's SQ. The group reads only while
+every provisioned member is locked and has an SQ. Its MST bits follow
+section 4.5 without the CRC condition, and its RS-Ack never toggles.
 
 5 Alignment
 ===========
@@ -433,24 +436,28 @@ The read limit of a group is
    RL = lowest (written word position + 1) over the counted members
 
 so word W is readable when W < RL, that is, when every counted member
-has written word W in full. A member that is being added is counted from
-its ADD on, so the read limit waits for it before its NORM takes effect.
+has written word W in full. A group reads only while it has a counted
+member. A member that is being added is counted from its ADD on, so the
+read limit waits for it before its NORM takes effect.
 
 The alignment unit visits one member per cycle, so the lowest and the
 highest written word position of every group, and with them RL, are
-refreshed every 12 cycles.
+refreshed every 12 cycles. The positions compared are sampled up to
+25 clk cycles (about two sweeps) apart, so the delay check, the spread
+and the overrun limit may see a position a word off either way.
 
 5.3 Delay check
 ---------------
 
-A member of an LCAS group that joins, when ADD is decoded or when it
-relocks after a loss, is held out of the read limit and the spread while
-its written word position is more than 756 words (6048 bytes) behind the
-highest or ahead of the lowest written word position of the counted
-members. The check applies only while the group has counted members. A
-held-out member carries no payload and its MST bit is FAIL. The check
-keeps a member with too much or too little delay from stopping a group
-that works.
+A member of an LCAS group joins whenever it becomes counted
+(section 5.1), at ADD, at its first good packet after provisioning and
+at relock. A joining member is held out of the read limit and the spread
+while its written word position is more than 756 words (6048 bytes)
+behind the highest or ahead of the lowest written word position of the
+counted members. The check applies only while the group has counted
+members. A held-out member carries no payload and its MST bit is FAIL.
+The check keeps a member with too much or too little delay from stopping
+a group that works.
 
 5.4 Spread and loss of alignment
 --------------------------------
@@ -703,7 +710,8 @@ rst_bus_n    The FIFO is flushed and the bus side drops bytes until the
              counters and provisioning are kept and the AHB port is
              unaffected. Rounds already issued leave. LCAS groups treat
              their members as failed (section 4.4), and groups without
-             LCAS stop reading until every member has relocked.
+             LCAS stop reading until every member has relocked and has an
+             SQ (section 4.6).
 ============ ================================================================
 
 When both are asserted, the block behaves as for rst_n and the bus side
@@ -981,8 +989,9 @@ odd addresses):
 * down (r1, w0),
 * up (r0).
 
-That is 10 operations per address, so a run takes at least
-2 x 10 x 1024 = 20,480 clk cycles (199 us).
+That is 10 operations per address, or 2 x 10 x 1024 = 20,480 clk
+cycles (199 us) in all. A run takes between 20,480 and 20,500 clk cycles
+from its start to the rise of mbist_done.
 
 A run starts on a rising edge of mbist_start, sampled by clk, or when
 CONTROL[0] is written 1. The start is refused and flagged when any
