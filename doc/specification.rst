@@ -359,6 +359,11 @@ change.
 Bit lcas_mst[12g + s] reports the member of group g with accepted SQ s.
 It is 0 (OK) when a provisioned member of group g with accepted SQ s is
 locked, is not held out for delay, and had a good CRC in its last packet.
+A member of an LCAS group that is counted or joining (decoded CTRL ADD,
+NORM, EOS or DNU, or applied CTRL NORM or EOS) must also be counted by
+the alignment unit (section 5.1), which it is only once its delay check
+of section 5.3 has been made on a valid written word position. A member
+that is added or relocks therefore stays FAIL until that check has passed.
 It is 1 (FAIL) in every other case, and after reset. Sequence numbers
 from 12 to 255 are reported nowhere.
 
@@ -366,8 +371,8 @@ A member's packet is fresh from a good packet until the next evaluation
 of its group, and a bad packet or LOM clears it. An LCAS group that
 reads is evaluated when all of the following hold:
 
-* it has a provisioned member whose decoded CTRL is not IDLE, and every
-  such member has a fresh packet,
+* it has a locked, provisioned member whose decoded CTRL is not IDLE,
+  and every such member has a fresh packet,
 * no member of the group has a pending change,
 * the ranks and X have settled, that is, no control packet has been
   decoded and no change applied in the last 15 cycles (section 6.1).
@@ -375,15 +380,24 @@ reads is evaluated when all of the following hold:
 The first evaluation after the group starts to read only records X and
 the payload flag and rank of every member as the reference. Each later
 evaluation toggles lcas_rs_ack[g] when X, or the payload flag or rank of
-any member, differs from the reference, and then records them. IDLE
-members take part in neither the freshness nor the comparison. Because
-every evaluation clears the freshness of the group's members, RS-Ack
-changes at most once a multiframe, and only after every decoded change
-has applied at the read position.
+any member, differs from the reference, and then records them. It also
+toggles lcas_rs_ack[g] when, since the last evaluation, a change has
+applied that gives a member whose applied CTRL is NORM, DNU or EOS a new
+SQ, or that moves a member into or out of these codes. This is the
+renumbering and the change in the number of members of ITU-T G.7042, and
+it is acknowledged even when the members concerned carry no payload. A
+member that has lost lock keeps its applied CTRL and SQ, so its failure
+alone is no renumbering. IDLE members take part in neither the freshness
+nor the comparison, and members out of lock take no part in the
+freshness. Because every evaluation clears the freshness of the group's
+locked members, RS-Ack changes at most once a multiframe, and only after
+every decoded change has applied at the read position.
 
 The conditions are registered for each group before the evaluation, in
-group_present (a member that is not IDLE), group_pending, group_complete
-(every such member fresh) and group_differs. group_complete resets to 1,
+group_present (a locked member that is not IDLE), group_pending,
+group_complete (every such member fresh), group_differs and
+group_renumbered (a renumbering applied since the last evaluation, cleared
+while the group does not read). group_complete resets to 1,
 its value with no member present. Up to release 1.2 it reset to 0, and
 release 1.3 makes the change as an ECO (section 13). No port changes,
 and the register map and the reset values of the Interface keep their

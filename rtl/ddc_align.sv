@@ -20,6 +20,7 @@ module ddc_align (
 
   // results, positions as {frame pair, word in pair}
   output logic [11:0]  held_out,
+  output logic [11:0]  counted,
   output logic [5:0]   group_any,
   output logic [5:0]   group_reading,
   output logic [113:0] group_lowest,
@@ -53,6 +54,7 @@ module ddc_align (
   logic        visit_writing;
   logic        visit_joining;
   logic [18:0] visit_position;
+  logic        any_last;
   logic [18:0] lowest_last;
   logic [18:0] highest_last;
   logic [18:0] lowest_result  [6];
@@ -72,6 +74,7 @@ module ddc_align (
       visit_writing  <= 1'b0;
       visit_joining  <= 1'b0;
       visit_position <= '0;
+      any_last       <= 1'b0;
       lowest_last    <= '0;
       highest_last   <= '0;
     end else begin
@@ -93,7 +96,9 @@ module ddc_align (
         visit_writing  <= locked[sweep] & written_valid[sweep];
         visit_joining  <= ~counted_last[sweep] | held_out[sweep];
         visit_position <= written_position[19*sweep +: 19];
-        // The last sweep's results for the delay check, one cycle old at most
+        // The results for the delay check are taken together, so that the
+        // member visited as they update sees one sweep in all three
+        any_last       <= group_any[(group < 3'd6) ? group : 3'd0];
         lowest_last    <= lowest_result[(group < 3'd6) ? group : 3'd0];
         highest_last   <= highest_result[(group < 3'd6) ? group : 3'd0];
       end
@@ -164,7 +169,7 @@ module ddc_align (
   // spread behind or ahead of the counted members of the last sweep
   logic visit_far;
 
-  assign visit_far     = (|(group_any & visit_select)) & (behind_highest | ahead_lowest);
+  assign visit_far     = any_last & (behind_highest | ahead_lowest);
   assign visit_hold    = visit_eligible & visit_lcas & visit_joining & visit_far;
   assign visit_counted = visit_eligible & ~visit_hold & visit_in_group;
 
@@ -251,13 +256,34 @@ module ddc_align (
     end
   end
 
+  // A group without LCAS stops as soon as a member loses lock or its SQ.
+  // The sweep sees the loss only up to two sweeps later, while the member
+  // leaves X within three cycles, so rounds would be issued without it.
+  logic [5:0] fixed_lost_now;
+  logic [5:0] fixed_lost;
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      fixed_lost_now[g] = 1'b0;
+      for (int t = 0; t < 12; t++) begin
+        if (ts_active[t] && !ts_lcas[t] && ts_group[3*t +: 3] == 3'(g) && !(locked[t] && sq_known[t]))
+          fixed_lost_now[g] = 1'b1;
+      end
+    end
+  end
+
   // Registered, since it fans out to every group's scheduling decision
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      fixed_lost    <= '0;
       group_reading <= '0;
-    else
-      group_reading <= ready_result & ~group_loa;
+    end else begin
+      fixed_lost    <= fixed_lost_now;
+      group_reading <= ready_result & ~group_loa & ~fixed_lost;
+    end
   end
+
+  assign counted = counted_last;
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin

@@ -25,6 +25,7 @@ module ddc_lcas_sink (
 
   // alignment and read position
   input  logic [11:0]  held_out,
+  input  logic [11:0]  counted,
   input  logic [5:0]   group_reading,
   input  logic [11:0]  apply_request,
 
@@ -66,6 +67,10 @@ module ddc_lcas_sink (
 
   function automatic logic carries_payload(input logic [3:0] ctrl);
     return (ctrl == CTRL_NORM) | (ctrl == CTRL_EOS);
+  endfunction
+
+  function automatic logic sends_sq(input logic [3:0] ctrl);
+    return (ctrl == CTRL_NORM) | (ctrl == CTRL_EOS) | (ctrl == CTRL_DNU);
   endfunction
 
   function automatic logic ctrl_known(input logic [3:0] ctrl);
@@ -159,6 +164,7 @@ module ddc_lcas_sink (
   logic        failed       [12];
   logic        good_lock    [12];
   logic [11:0] rank_change;
+  logic [11:0] renumber;
 
   for (genvar t = 0; t < 12; t++) begin : g_member
     logic packet_here;
@@ -177,6 +183,12 @@ module ddc_lcas_sink (
                            | (pending_sq[t] != applied_sq[t]);
 
     assign rank_change[t] = (apply_now | apply_old) & pending_differs;
+
+    // The applied code of a member that lost lock is kept, so a failure alone
+    // is no renumbering
+    assign renumber[t] = (apply_now | apply_old)
+                       & ((sends_sq(pending_ctrl[t]) != sends_sq(applied_ctrl[t]))
+                          | (sends_sq(pending_ctrl[t]) & (pending_sq[t] != applied_sq[t])));
 
     logic [3:0]  decoded_ctrl_q;
     logic [7:0]  accepted_sq_q;
@@ -419,9 +431,12 @@ module ddc_lcas_sink (
   logic [71:0] mst_sweep_bit;
   logic        sweep_ok;
 
+  // A counted member of an LCAS group is OK only once the alignment unit
+  // has counted it, which it does after its delay check on a valid position
   always_comb begin
     sweep_ok = ts_active[sweep] & in_group[sweep] & locked[sweep] & ~held_out[sweep] & has_sq[sweep]
-             & (~lcas_mode[sweep] | last_good[sweep]) & (accepted_sq[sweep] < 8'd12);
+             & (~lcas_mode[sweep] | last_good[sweep]) & (accepted_sq[sweep] < 8'd12)
+             & (~lcas_mode[sweep] | ~counted_base[sweep] | counted[sweep]);
     for (int g = 0; g < 6; g++)
       for (int s = 0; s < 12; s++)
         mst_sweep_bit[12*g + s] = sweep_ok & (member_group[sweep] == 3'(g)) & (accepted_sq[sweep][3:0] == 4'(s));
@@ -453,14 +468,15 @@ module ddc_lcas_sink (
   // RS-Ack
   // ==========================================================================
 
-  // A reading group is evaluated once every member that is not IDLE has had
-  // a good packet since the last evaluation, with no CRC error or loss of
-  // multiframe after it, and none of its members has a change pending, so
-  // that a change is acknowledged once it applies at the read position. The
-  // first evaluation after the group starts takes
-  // X and the ranks as the reference; a later one toggles RS-Ack when they
-  // differ from the reference, which it then updates. Ranks and X are taken
-  // only while they are settled.
+  // A reading group is evaluated once every locked member that is not IDLE
+  // has had a good packet since the last evaluation, with no CRC error or
+  // loss of multiframe after it, and none of its members has a change
+  // pending, so that a change is acknowledged once it applies at the read
+  // position. The first evaluation after the group starts takes X and the
+  // ranks as the reference. A later one toggles RS-Ack when they differ from
+  // the reference, which it then updates, or when a renumbering has applied
+  // since the last evaluation. Ranks and X are taken only while they are
+  // settled.
   logic [11:0] acked_payload;
   logic [3:0]  acked_rank  [12];
   logic [3:0]  acked_count [6];
@@ -472,6 +488,8 @@ module ddc_lcas_sink (
   logic [5:0]  group_pending;
   logic [5:0]  group_complete;
   logic [5:0]  group_differs;
+  logic [5:0]  renumber_now;
+  logic [5:0]  group_renumbered;
   logic [5:0]  evaluated;
   logic        lom_seen;
   logic [5:0]  evaluate;
@@ -481,8 +499,10 @@ module ddc_lcas_sink (
 
   // A group's registers load while one of its members is in service, a
   // member's payload flag or pending change is still set, or one of them
-  // has not returned to its value at rest. group_differs alone can be left
-  // stale, and it is read only under group_present, which loads with it.
+  // has not returned to its value at rest. group_differs and
+  // group_renumbered can be left stale. The first is read only under
+  // group_present, which loads with it, and the second clears while the
+  // group does not read, which it does before it can read again.
   // group_complete is 0 only while group_present is 1, so it is at rest
   // whenever the group stops loading.
   always_comb begin
@@ -503,15 +523,21 @@ module ddc_lcas_sink (
       present_now[g]  = 1'b0;
       pending_now[g]  = 1'b0;
       complete_now[g] = 1'b1;
+      renumber_now[g] = 1'b0;
       differs_now[g]  = acked_count[g] != group_count[4*g +: 4];
       for (int t = 0; t < 12; t++) begin
-        if (member_group[t] == 3'(g))
-          pending_now[g] = pending_now[g] | pending_valid[t];
+        if (member_group[t] == 3'(g)) begin
+          pending_now[g]  = pending_now[g] | pending_valid[t];
+          renumber_now[g] = renumber_now[g] | renumber[t];
+        end
         if (ts_active[t] && member_group[t] == 3'(g) && decoded_ctrl[t] != CTRL_IDLE) begin
-          present_now[g]  = 1'b1;
-          complete_now[g] = complete_now[g] & packet_fresh[t];
           differs_now[g]  = differs_now[g] | (payload[t] != acked_payload[t])
                           | (payload[t] & (member_rank_q[t] != acked_rank[t]));
+          // A member out of lock gets no packet, so it must not hold the group
+          if (locked[t]) begin
+            present_now[g]  = 1'b1;
+            complete_now[g] = complete_now[g] & packet_fresh[t];
+          end
         end
       end
       evaluate[g] = group_present[g] & group_complete[g] & ~group_pending[g] & group_lcas[g] & group_reading[g]
@@ -523,7 +549,7 @@ module ddc_lcas_sink (
       for (int g = 0; g < 6; g++) begin
         if (member_group[t] == 3'(g)) begin
           member_evaluate[t] = evaluate[g];
-          member_snapshot[t] = evaluate[g] & (group_differs[g] | ~acked_valid[g]);
+          member_snapshot[t] = evaluate[g] & (group_differs[g] | group_renumbered[g] | ~acked_valid[g]);
         end
       end
     end
@@ -536,6 +562,7 @@ module ddc_lcas_sink (
       group_pending  <= '0;
       group_complete <= '1;
       group_differs  <= '0;
+      group_renumbered <= '0;
       evaluated      <= '0;
       lom_seen       <= 1'b0;
       acked_valid   <= '0;
@@ -554,6 +581,7 @@ module ddc_lcas_sink (
           group_complete[g] <= complete_now[g];
           group_differs[g]  <= differs_now[g];
           evaluated[g]      <= evaluate[g];
+          group_renumbered[g] <= group_reading[g] & (renumber_now[g] | (group_renumbered[g] & ~evaluate[g]));
         end
       end
       for (int t = 0; t < 12; t++) begin
@@ -581,7 +609,7 @@ module ddc_lcas_sink (
         end else if (evaluate[g] && !acked_valid[g]) begin
           acked_valid[g] <= 1'b1;
           acked_count[g] <= group_count[4*g +: 4];
-        end else if (evaluate[g] && group_differs[g]) begin
+        end else if (evaluate[g] && (group_differs[g] || group_renumbered[g])) begin
           acked_count[g] <= group_count[4*g +: 4];
           lcas_rs_ack[g] <= ~lcas_rs_ack[g];
         end

@@ -76,6 +76,7 @@ module vcat_ddc #(
 
   logic [11:0]  ts_locked;
   logic [11:0]  ts_held_out;
+  logic [11:0]  ts_counted;
   logic [47:0]  ts_status_ctrl;
   logic [95:0]  ts_status_sq;
   logic [47:0]  ts_status_applied;
@@ -289,6 +290,7 @@ module vcat_ddc #(
     .lom_event       (lom_event),
     .locked          (ts_locked),
     .held_out        (ts_held_out),
+    .counted         (ts_counted),
     .group_reading   (group_reading),
     .apply_request   (apply_request),
     .pending_valid   (pending_valid),
@@ -330,6 +332,7 @@ module vcat_ddc #(
     .written_valid    (written_valid),
     .written_position (written_position),
     .held_out         (ts_held_out),
+    .counted          (ts_counted),
     .group_any        (group_any),
     .group_reading    (group_reading),
     .group_lowest     (group_lowest),
