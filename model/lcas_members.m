@@ -28,10 +28,11 @@ const
   LOSSES         : 1;
   BAD_PACKETS    : 1;
 
-  -- RS-Ack toggles when the applied X or ranks differ from those of the last
-  -- toggle, and only at a boundary after a multiframe in which every member
-  -- had a good packet. Set false to check the rule that toggles on every
-  -- change of X or ranks.
+  -- RS-Ack toggles when the applied X, ranks or sequence numbers of the
+  -- members sending NORM or EOS differ from those of the last toggle, and
+  -- only at a boundary after a multiframe in which every member had a good
+  -- packet. Set false to check the rule that toggles on every change of X
+  -- or ranks.
   CLEAN_ACK      : true;
 
   -- The source starts a remove only while no RS-Ack is outstanding. Set
@@ -57,6 +58,7 @@ type
 
   group_t  : array [member_t] of word_t;
   ranks_t  : array [member_t] of rank_t;
+  numbers_t: array [member_t] of sq_t;
 
   packet_t : record
     full : boolean;
@@ -135,6 +137,16 @@ begin
   n := 0;
   for m : member_t do
     if payload(g[m]) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- sequence numbers of the members sending NORM or EOS, NOSQ for the others
+function numbers(g : group_t) : numbers_t;
+var n : numbers_t;
+begin
+  for m : member_t do
+    if payload(g[m]) then n[m] := g[m].sq; else n[m] := NOSQ; end;
   end;
   return n;
 end;
@@ -409,7 +421,8 @@ begin
 
   -- RS-Ack
   if await_ack & seen_ack != ack_ref then
-    assert ranks(applied) = ranks(source) "RS-Ack before the change was applied";
+    assert ranks(applied) = ranks(source) & numbers(applied) = numbers(source)
+      "RS-Ack before the change was applied";
     await_ack := false;
     undefine ack_ref;
   end;
@@ -437,7 +450,7 @@ begin
   end;
 
   if CLEAN_ACK then
-    if all_good & ranks(applied) != ranks(acked) then
+    if all_good & (ranks(applied) != ranks(acked) | numbers(applied) != numbers(acked)) then
       rs_ack := !rs_ack;
       acked := applied;
     end;
