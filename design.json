@@ -61,7 +61,8 @@
       "+test=align_overrun",
       "+test=reset",
       "+test=bist",
-      "+test=regs"
+      "+test=regs",
+      "+test=lcas_start"
     ]
   },
   "spec": "doc/specification.rst",
