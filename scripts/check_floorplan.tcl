@@ -314,6 +314,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     lappend broken "scan_in\[$chain\] missing"
+    lappend lengths 0
     continue
   }
   set length 0
@@ -326,12 +327,16 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     }
     set inst [next_in_chain [$q getNet]]
   }
+  if {$length == 0} {
+    lappend broken "scan_in\[$chain\] empty"
+  }
   lappend lengths $length
 }
+
+# The checked database always follows stitching, so an empty chain means
+# that stitching was dropped and fails like a missing one
 if {[llength $broken]} {
-  verdict "scan chains" 0 [join $broken ", "]
-} elseif {[tcl::mathfunc::max {*}$lengths] == 0} {
-  puts [format "%-4s %-22s %s" "OPEN" "scan chains" "not stitched in this database"]
+  verdict "scan chains" 0 "[join $broken ", "], lengths $lengths"
 } else {
   set longest  [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
