@@ -148,8 +148,8 @@ mbist_fail
 scan_in, scan_out south    both      shift clock  4.4 ns
 ================= ======== ========= ============ ===============
 
-scan_in[0] counts from clk_bus in the func mode, because chain 0 starts
-on clk_bus flops. In the shift mode the functional ports are bounded to
+scan_in[0] counts from clk_bus in both modes, because chain 0 starts on
+clk_bus flops. In the shift mode the functional ports are bounded to
 one shift cycle (40 ns) without a hold check, since the tester neither
 drives nor samples them against the shift clock. scan_en and test_mode
 are static in each mode.

@@ -63,9 +63,15 @@ source $sdc_procs
 set core_clock [at_mean_arrival clk]
 set bus_clock  [at_mean_arrival clk_bus]
 
-# South: scan chain ends
-set_input_delay  {*}$core_clock -max 4.4 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports scan_in*]
+# South: scan chain ends. Chain 0 starts on the clk_bus flops of the west
+# band, so its scan input is counted from the bus clock, as in func.
+# Counted from clk, its hold check would start with the difference of the
+# two insertion delays as credit that the tester does not give.
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$bus_clock  -max 4.4 [get_ports {scan_in[0]}]
+set_input_delay  {*}$bus_clock  -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay  {*}$core_clock -max 4.4 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 4.4 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
