@@ -61,7 +61,9 @@
       "+test=align_overrun",
       "+test=reset",
       "+test=bist",
-      "+test=regs"
+      "+test=regs",
+      "+test=removal",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",
