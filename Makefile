@@ -64,4 +64,5 @@ include scripts/netlist/netlist.mk
 include scripts/power/power.mk
 include flow/branch_paths.mk
 include scripts/selects/selects.mk
+include scripts/stage_depth/stage_depth.mk
 -include model/model.mk

@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_stage_depth.sh : burst runs at each STAGE_DEPTH
+# ----------------------------------------------------------------------------
+
+# Usage: run_stage_depth.sh WORK_DIR PERIOD_NS DEPTH...
+# Runs WORK_DIR/depth_N/bench +test=burst for each depth N, and passes only
+# when every run ends with BENCH PASS.
+
+set -u
+work=$1
+period_ns=$2
+shift 2
+depths=("$@")
+
+limit_seconds=300
+
+if [ ${#depths[@]} -eq 0 ]; then
+  echo "STAGE DEPTH FAIL: no depth named"
+  exit 1
+fi
+
+# Runs
+start=$SECONDS
+pids=()
+for depth in "${depths[@]}"; do
+  bench=$work/depth_$depth/bench
+  log=$work/depth_$depth/burst.log
+  rm -f "$log" "$log.status"
+  if [ ! -x "$bench" ]; then
+    echo none > "$log.status"
+    continue
+  fi
+  ( timeout "$limit_seconds" "$bench" +verilator+seed+1 +test=burst +period_ns="$period_ns" > "$log" 2>&1
+    echo $? > "$log.status" ) &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+
+# Verdict of each run
+failed=0
+for depth in "${depths[@]}"; do
+  log=$work/depth_$depth/burst.log
+  status=$(cat "$log.status" 2>/dev/null || echo none)
+  problems=()
+
+  if [ "$status" = none ]; then
+    problems+=("no testbench at $work/depth_$depth/bench")
+  elif [ "$status" = 124 ]; then
+    problems+=("timed out after $limit_seconds s")
+  elif [ "$status" != 0 ]; then
+    problems+=("exit status $status")
+  fi
+  if [ "$status" != none ]; then
+    if grep -qx 'BENCH FAIL' "$log" || ! grep -qx 'BENCH PASS' "$log"; then
+      problems+=("no BENCH PASS")
+    fi
+    grep -q '^%Error' "$log" && problems+=("simulator error")
+  fi
+
+  summary=$(grep -oE 'burst: [0-9]+ rounds at STAGE_DEPTH [0-9]+, .*' "$log" 2>/dev/null | head -1)
+  if [ ${#problems[@]} -eq 0 ]; then
+    echo "STAGE_DEPTH $depth: PASS (${summary:-no summary})"
+  else
+    failed=1
+    printf -v detail '%s, ' "${problems[@]}"
+    echo "STAGE_DEPTH $depth: FAIL, ${detail%, } (log $log)"
+    grep -E '^ERROR' "$log" | head -5
+  fi
+done
+
+echo "stage depth: ${#depths[@]} runs in $((SECONDS - start)) s"
+if [ $failed -eq 0 ]; then
+  echo "STAGE DEPTH PASS"
+else
+  echo "STAGE DEPTH FAIL"
+  exit 1
+fi
