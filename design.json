@@ -62,7 +62,9 @@
       "+test=reset",
       "+test=bist",
       "+test=regs",
-      "+test=lcas_start"
+      "+test=lcas_start",
+      "+test=removal",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",
