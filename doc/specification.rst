@@ -1533,7 +1533,8 @@ Joining member held out when    Held out only when behind, a member 1.1 ms
 behind or ahead (section 5.3)   ahead made the group lose alignment.
 RS-Ack only after a multiframe  Toggling on every change acknowledged half
 of good packets, and only for   of an add and a remove that met, when the
-new X or ranks (section 4.5)    packet that renumbered the members was lost.
+new X, ranks or sequence        packet that renumbered the members was lost.
+numbers (section 4.5)
 =============================== ==============================================
 
 13 Release 1.3 ECO
