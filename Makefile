@@ -7,6 +7,9 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/vcat_ddc.toml
 JOBS    ?= 8
 
+# --record after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
+
 .PHONY: all test ci check-lock bench mutants signoff help
 
 # The hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC
@@ -44,7 +47,7 @@ test ci:
 # command's.
 signoff: handoff
 	$(MAKE) -k --no-print-directory netlist-checks power-checks unprovisioned-selects > build/own_checks.log 2>&1 & own=$$!; \
-	  $(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/vcat_ddc; status=$$?; \
+	  $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/vcat_ddc; status=$$?; \
 	  $(MAKE) --no-print-directory handoff-check SIGNOFF_TIMING=build/signoff/vcat_ddc/timing >> build/own_checks.log 2>&1 || status=1; \
 	  $(MAKE) --no-print-directory handoff-parasitics >> build/own_checks.log 2>&1 || status=1; \
 	  wait $$own || status=1; \
