@@ -138,7 +138,10 @@ module ddc_bank #(
   logic                     reserve;
   logic                     read_waiting;
   logic                     read_direct;
+  logic                     read_request;
   logic                     read_go;
+  logic                     write_pending;
+  logic                     write_go;
   logic                     claim;
   logic                     pop;
   logic                     pop_pending;
@@ -155,7 +158,19 @@ module ddc_bank #(
   // A reservation that finds no read waiting goes to the macro at once
   assign read_waiting = (entry_state[read_pointer] == ENTRY_RESERVED) & ~entry_issued[read_pointer];
   assign read_direct  = reserve & ~read_waiting;
-  assign read_go      = (read_waiting | read_direct) & ~write_word;
+  assign read_request = read_waiting | read_direct;
+
+  // A read goes ahead of the write of a word completed in its cycle, and the
+  // pending write wins the next cycle. The write therefore reaches the macro
+  // one edge late, long before the next byte of the timeslot, at least 15
+  // cycles on, can change A_DIN, byte_address or the mask. The read that
+  // passes it is never of that word, because the H4 extractor stores the
+  // written position two edges before the byte reaches write_word, and the
+  // read limit takes five more edges to issue a read (alignment visit, sums,
+  // results, the scheduler's compare and read issue).
+  assign read_go      = read_request & ~write_pending;
+  assign write_go     = write_pending | (write_word & ~read_request);
+
   assign claim   = round_claim & round_member;
   assign pop     = advance & pop_pending;
 
@@ -175,7 +190,7 @@ module ddc_bank #(
       for (int i = 0; i < STAGE_DEPTH; i++) begin
         if (reserve && tail_pointer == POINTER_WIDTH'(i)) begin
           entry_state[i]   <= ENTRY_RESERVED;
-          entry_issued[i]  <= read_direct & ~write_word;
+          entry_issued[i]  <= read_direct & ~write_pending;
           entry_address[i] <= read_address;
           entry_rank[i]    <= read_rank;
         end else if (pop && head_pointer == POINTER_WIDTH'(i)) begin
@@ -237,26 +252,31 @@ module ddc_bank #(
   logic [7:0] mem_mask;
   logic [63:0] mem_bm;
 
-  // A write always wins the port; a waiting read goes in the next free cycle
+  // The mask is taken when the word completes, also for a pending write,
+  // since a read ignores A_BM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_men  <= 1'b0;
-      mem_wen  <= 1'b0;
-      mem_ren  <= 1'b0;
-      mem_addr <= '0;
-      mem_mask <= '0;
+      write_pending <= 1'b0;
+      mem_men       <= 1'b0;
+      mem_wen       <= 1'b0;
+      mem_ren       <= 1'b0;
+      mem_addr      <= '0;
+      mem_mask      <= '0;
     end else begin
-      mem_men <= write_word | read_go;
-      mem_wen <= write_word;
-      mem_ren <= read_go;
-      if (write_word) begin
+      write_pending <= write_word & read_request;
+      mem_men       <= write_go | read_go;
+      mem_wen       <= write_go;
+      mem_ren       <= read_go;
+      if (write_pending)
         mem_addr <= byte_address;
-        mem_mask <= lanes_held | lane_bit;
-      end else if (read_waiting) begin
+      else if (read_waiting)
         mem_addr <= entry_address[read_pointer];
-      end else if (read_direct) begin
+      else if (read_direct)
         mem_addr <= read_address;
-      end
+      else if (write_word)
+        mem_addr <= byte_address;
+      if (write_word)
+        mem_mask <= lanes_held | lane_bit;
     end
   end
 
@@ -360,6 +380,8 @@ module ddc_bank #(
       entries_busy = entries_busy | (entry_state[i] != ENTRY_FREE);
   end
 
+  // A pending write follows the read that passed it, so mem_men holds the
+  // request while it waits
   assign busy = entries_busy | (|select_enable) | pop_pending | mem_men | fill_stage1 | fill_stage2;
 
   logic bist_check;
