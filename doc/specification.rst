@@ -536,13 +536,17 @@ round granted                                   that group  1 cycle
 Because a group is passed over in the cycle after its grant, it gets at
 most one round every 2 cycles.
 
-A write always wins the single port of a bank. A read request waits in
-the bank and is issued in the first cycle without a write, and a bank
-with no read waiting sends a new request to the macro in the cycle it
-arrives. Word writes to one bank are at least 96 bus cycles (127 clk
-cycles) apart, so a read waits at most one cycle. Each word read enters
-the bank's staging FIFO with the member's rank in its round, while the
-group and X of the round wait in the scheduler's round queue.
+A read request goes to the single port of a bank in the cycle it
+arrives. A word that completes in the cycle of a read is written in the
+next cycle, ahead of any read, and because a group gets at most one
+round every 2 cycles no read waits. The write still reaches the macro
+long before the next byte of the timeslot, which comes at least 15
+cycles later, and word writes to one bank are at least 96 bus cycles
+(127 clk cycles) apart. The read of a word comes at least three cycles
+after the word completes in its bank, so a read never passes the write
+of its own word. Each word read enters the bank's staging FIFO with the
+member's rank in its round, while the group and X of the round wait in
+the scheduler's round queue.
 
 The crossbar starts a round only when the staging head of every member
 of the round holds that round's word. It sends the X words of the round
