@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 
 FLOW_DIR            ?= build/flow
-export FLOW_THREADS ?= 8
+export FLOW_THREADS ?= 12
 export FLOW_RESULTS  = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/vcat_ddc/base
 export FLOW_REPORTS  = $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/vcat_ddc/base
 FLOW_LOGS            = $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/vcat_ddc/base
