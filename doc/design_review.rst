@@ -42,8 +42,10 @@ changed since.
      - Full load, group of six: a bank write falls in the cycle of a
        round's read. With write priority the read slips and the crossbar
        takes a stale entry. With read priority the write is starved.
-     - A write always wins and the read is issued again. The crossbar
-       starts a round only when every member's staging head holds it.
+     - A read goes first, and a word completed in its cycle is written
+       in the next, long before the timeslot's next byte. No read of that
+       word can come so early. The crossbar starts a round only when
+       every member's staging head holds it.
      - +test=workload, +test=align_overrun
      - closed by run 19, in which +test=workload and +test=align_overrun
        pass on the RTL and on the synthesized and final netlists (bench
@@ -1030,3 +1032,104 @@ fault of the text alone, and the findings are listed below.
      - closed by run 25: with the goal of 49, ``--only frozen,goals`` on
        its views passed; run 26's database is identical. The count
        stays above the plan's 43, and is set from run 25's measurement
+
+7 Port-level defect review
+==========================
+
+Directed tests at the ports of release 1.3 found the faults below in
+the RTL, the testbench and the constraints. Each RTL fault has a
+testbench run that fails on release 1.3's RTL and passes on the mended
+RTL, and the mends are laid out as a new run from the RTL (run 29).
+Severity is as in section 1, and the findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 30 15 14
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - S
+     - LCAS group of two, the later member in timeslot 1 locked and
+       writing but without a packet. ddc_align loaded the positions of
+       the delay check on the edge at which the results updated, while
+       group_any came from the new results, so timeslot 1 was taken as
+       outside the window and did not hold the start. The group read
+       rounds of its other member alone.
+     - group_any is registered beside the positions (any_last), so the
+       member visited next sees one sweep in all three.
+     - +test=lcas_start
+     - STATUS_F1
+   * - F2
+     - S
+     - A member removed while out of X (failed, or DNU), with the others
+       renumbered in their order: no rank or payload flag changes, and a
+       member out of lock never gets a fresh packet, so RS-Ack never
+       toggled and the source could make no further removal.
+     - Only locked members hold the evaluation, and a change applied at
+       the read position that gives a member sending NORM, DNU or EOS a
+       new SQ, or moves one into or out of these codes, is acknowledged
+       (Specification, section 4.5).
+     - +test=removal, member protocol model
+     - STATUS_F2
+   * - F3
+     - S
+     - An IDLE member 8.8 frames behind is sent ADD. It writes only
+       after ADD, so it was held out only once its position was valid,
+       and MST showed OK for about 130 cycles in between.
+     - A counted or joining member of an LCAS group is OK only while
+       the alignment unit counts it, which follows a delay check on a
+       valid position.
+     - +test=lcas_start
+     - STATUS_F3
+   * - F4
+     - S
+     - Group without LCAS draining a backlog when a member loses lock:
+       the member left X at once, but the group stopped only a sweep
+       later, so up to four rounds were issued without it.
+     - ddc_align registers, for each group without LCAS, a member
+       unlocked or without SQ (fixed_lost) and clears group_reading with
+       it, in the cycle in which X drops.
+     - +test=removal
+     - STATUS_F4
+   * - F5
+     - M
+     - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
+       held the read of the next round by a cycle, leaving 10 to 21
+       idle cycles in a burst of 281 rounds (7 idle cycles between
+       rounds at STAGE_DEPTH 1).
+     - The read goes first at the bank port and the write follows in
+       the next cycle (R1).
+     - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
+     - STATUS_F5
+   * - F6
+     - S
+     - The testbench skipped up to 3000 unmatched first words of every
+       LCAS group, so it could not fail on F1.
+     - A first word that matches no round fails, unless the missing
+       member was not yet locked and writing when the group started,
+       and a first round ahead of the first boundary is accepted only
+       after that packet's decode.
+     - every testbench run with an LCAS group
+     - STATUS_F6
+   * - F7
+     - M
+     - The floorplan check of CI printed OPEN and passed when no scan
+       chain was stitched.
+     - An empty or missing chain fails the check. On a placement
+       without stitching it printed eight empty chains and failed.
+     - make flow-ci
+     - STATUS_F7
+   * - F8
+     - M
+     - In the shift mode scan_in[0] was counted from clk, about 1.1 ns
+       after the clk_bus flops that start chain 0 at the fast corner, so
+       its hold check began with credit that the tester does not give.
+     - scan_in[0] is counted from clk_bus in both modes, and the shift
+       hold repair of the tree stage repairs it.
+     - sign-off shift mode, make handoff-check
+     - STATUS_F8

@@ -497,8 +497,8 @@ below. None of them loses, repeats or reorders a byte.
 =============================================== ==========================================
 Requests                                        Outcome
 =============================================== ==========================================
-Bank write and read, in one cycle               the write wins and the read is issued in
-                                                the next cycle, unseen at the ports
+Bank write and read, in one cycle               the read goes first and the write follows
+                                                in the next cycle, unseen at the ports
 out_ready low across a round                    the round stops and resumes where it
                                                 stopped, and no word of another round
                                                 enters between its words
