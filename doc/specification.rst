@@ -1083,7 +1083,7 @@ counts as capacity.
 ---------------
 
 The RTL is frozen at commit 4252923. Later changes need a reason from a
-report, a review or a failing test, and the two made since are described
+report, a review or a failing test, and those made since are described
 at the end of this section.
 The outline below follows from that RTL and is fixed with it.
 
@@ -1547,9 +1547,11 @@ numbers (section 4.5)
 Release 1.3 is release 1.2 with the group enable change of sections 4.5
 and 8.2, made as a functional ECO on release 1.2's routed and signed
 database. The RTL change is the patch eco/ddc_lcas_sink.patch, which make
-applies to a copy of rtl/. rtl/ and the flow scripts of release 1.2 stay
-as they are, so make rebuilds release 1.2's database first and the ECO
-stage then edits it.
+applied to a copy of rtl/ at commit 7766321, where make rebuilds release
+1.2's database first and the ECO stage then edits it. From release 1.4
+the change is part of rtl/, the layout is a new run from the RTL, and
+the ECO stage, its patch and its configuration stay in the tree outside
+the build. This section describes release 1.3.
 
 13.1 Change
 -----------

@@ -10,79 +10,39 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of release 1.2 (run 23)](runs/22_route.png)
+![Routed layout of release 1.4 (run 29)](runs/29_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-release 1.2 before fill. It was drawn from run 22's database; run 23's,
-the release run of release 1.2, is identical byte for byte and drew the
-same picture (`runs/23_release_1_2.rst`). The root clock gates and their
-enable logic sit in the centre band.
+release 1.4 before fill, drawn from run 29's database
+(`runs/29_release_1_4.rst`). The root clock gates and their enable logic
+sit in the centre band.
 
-![Cells added by the functional ECO of release 1.3 (run 26)](runs/26_eco_cells.png)
+**Status: STATUS29**
 
-Release 1.3 is release 1.2's signed database with one functional ECO.
-The picture (`make eco-picture`, drawn from run 26's database, which
-equals run 28's byte for byte) rings the 18 cells that it added in the
-band between the second and third rows of banks, and the antenna diode
-that it added beside group 4's enable logic at the south edge
-(`runs/26_eco_die.png` shows the whole die).
+Release 1.4 is a new layout from the RTL, since it mends five faults
+that directed tests at the ports found in release 1.3 (section 7 of
+`doc/design_review.rst`). An LCAS group no longer starts to read before
+a locked, writing member has its first good packet, RS-Ack acknowledges
+a renumbering and a change in the number of sending members, a joining
+member's MST stays FAIL until its delay has been checked, a group
+without LCAS stops in the cycle in which a member loses lock, and a read
+goes ahead of a bank write so that backlogged rounds leave back to back.
+The mends add 25 flip-flops, and the RTL also carries release 1.3's
+change to group_complete. The shift constraints now count scan_in[0]
+from clk_bus, as the func constraints do. Each mend has a testbench run
+that fails on release 1.3's RTL (+test=lcas_start, +test=removal and
++test=burst, with `make stage-depth` for STAGE_DEPTH 1 and 4).
 
-**Status: release 1.3 is signed off with its configuration; its
-`--release` run has no verdict yet.** Release 1.3 is run 28:
-`make signoff` in a clean clone of commit 3d792b8 beside the lock, with
-an empty build folder (`runs/28_release_1_3.rst`). It rebuilt release
-1.2's database, equal to run 23's byte for byte, signed release 1.2's
-configuration beside the ECO stage, built the functional ECO and
-release 1.3's hand-off views, and signed the ECO's configuration with
-the own scripts and the hand-off checks. Its sign-off of
-`signoff/vcat_ddc_eco.toml` ended `SIGNOFF PASS vcat_ddc_eco: 31
-passed; not applicable: rebuilt, levels, faults`, with the frozen check
-judged against release 1.2's database and passed, and every own script
-passed. Two runs gave no verdict: release 1.2's configuration, ended by
-the kernel when the machine ran out of memory after 22 of its groups had
-passed (its databases equal run 23's, which it signed), and `signoff run
-signoff/vcat_ddc_eco.toml --release`, started beside it on the same
-views and still running when the session stopped. `make signoff`
-therefore exited with status 2. Until the `--release` run passes,
-release 1.2 stays the last release signed under the release bars. The
-ECO's database equals those of runs 25 and 26 byte for byte. Release 1.3
-rebuilds from commit 3d792b8, or any later commit, with `make signoff`
-in a clean clone.
-
-Release 1.3 makes the RTL change of review finding P3 as a functional
-ECO on release 1.2's routed database (section 13 of the specification).
-In the LCAS sink, group_complete resets to 1, its value at rest, and
-leaves the group enable, which changed no output. The change is the
-patch `eco/ddc_lcas_sink.patch`, which make applies to a copy of `rtl/`,
-so `rtl/` and every script of release 1.2's flow stay as they were and
-make still rebuilds release 1.2's database. The ECO stage
-(`flow/scripts/eco_func.tcl`) adds an inverter ahead of and after each
-group_complete flip-flop, which now holds the complement, and a copy of
-the gate that reads group_complete, with group_complete at 1, that
-drives the enable. It places the 18 cells in free sites with every
-other cell locked and reroutes only their nets. `signoff/vcat_ddc_eco.toml`
-signs it against release 1.2's database with a `[frozen]` table
-(pins, pin order, outline, clock tree and placement kept) and the plan's
-counts as goals.
-
-Release 1.2 (run 23, `make signoff` in a clean clone of commit 84fa804,
-signed with the configuration of 038e4e0) is the start database of
-release 1.3 and rebuilds from 84fa804, and `make signoff` at any later
-commit still signs its configuration (`signoff/vcat_ddc.toml`) on its
-views. Release 1.1 (run 19, commit 1381ab5, signed with the
-configuration of 870de4a) stays buildable from 1381ab5. Release 1.0
-(run 15, commit 2a6970d) was not signed off and is superseded.
-
-One target of releases 1.2 and 1.3 is met only as a lower figure with
-its cause: the recovery of rst_n into the register file, +0.055 ns
-against release 1.1's +0.117 ns. Its capture register,
-u_regs.overrun_count[95], is clocked 0.47 ns before the clock's mean,
-near the early edge of the port registers' 0.5 ns window, and rst_n
-reaches it through 3.03 ns of reset buffering
-(`runs/22_release_candidate.rst`, section 3). The ECO leaves it
-unchanged. Setup of the data paths, +0.125 ns, stays above the +0.117 ns
-of the target, and hold, +0.076 ns, is above release 1.1's +0.038 ns.
+Earlier releases stay buildable from their commits. Release 1.3 (run
+28) is release 1.2's database with a functional ECO; its stage
+(`flow/scripts/eco_func.tcl`), register check
+(`flow/scripts/eco_registers.py`), RTL patch (`eco/ddc_lcas_sink.patch`)
+and configuration (`signoff/vcat_ddc_eco.toml`) stay in the tree, outside
+the build and CI, and run at commit 7766321, where `make signoff`
+rebuilds release 1.3. Release 1.2 (run 23) rebuilds from commit 84fa804,
+release 1.1 (run 19) from 1381ab5. Release 1.0 (run 15, commit 2a6970d)
+was not signed off and is superseded.
 
 ## Targets and results
 
