@@ -59,6 +59,11 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN       = 25
+
+# The outline is fixed with the frozen RTL, at the size that 53% and 1.5:1
+# gave it, so that a later RTL change keeps the block's footprint
+export CORE_WIDTH  = 3413.28
+export CORE_HEIGHT = 2275.56
 export MACRO_HALO        = 10
 
 export MIN_ROUTING_LAYER = Metal1

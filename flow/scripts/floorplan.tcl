@@ -28,11 +28,17 @@ set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# Width to height of 1.5 at the target utilization, in whole sites and rows
-set core_area   [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $::env(CORE_ASPECT_RATIO) / $site_width) * $site_width}]
+# Width to height of 1.5 at the target utilization, in whole sites and
+# rows, unless the outline is fixed
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set core_width  $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+} else {
+  set core_area   [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+  set core_width  [expr {round($core_height * $::env(CORE_ASPECT_RATIO) / $site_width) * $site_width}]
+}
 
 # The core's corner sits on the site grid, CORE_MARGIN or a little more in
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]

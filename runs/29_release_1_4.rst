@@ -1,0 +1,44 @@
+=========================================
+Run 29: release 1.4, a new run from the RTL
+=========================================
+
+Run 29 lays out the RTL with the five mends of section 7 of the design
+review, release 1.3's change to group_complete, and the shift
+constraints that count scan_in[0] from clk_bus. The RTL changes 25
+flip-flops and about 400 cells in six units, which an ECO on release
+1.3's routed database would have had to place and route among cells
+that it may not move, so the layout is a new run from the RTL.
+
+Commit 2ec00f8 was cloned into a new folder with an empty build folder,
+and ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` started at 16:38:52 on
+the machine's clock, with the flow at its pinned 12 threads. A mutant
+run of the sign-off command on the same RTL shared the machine with the
+placement, tree and detailed routing.
+
+1. Stages
+=========
+
+The times below are the end times of each stage's results.
+
+=================== ======== ======== =============================================================
+Stage               Ended    Minutes  Figures
+=================== ======== ======== =============================================================
+Synthesis           16:40:56 2.1      9,137 flip-flops (9,112 and 25), 478 clock gates
+Scan to PDN         16:41:19 0.4
+Placement           16:53:01 11.7     setup +0.281 ns, hold -0.291 ns before the tree
+Clock tree          17:04:51 11.8     setup +0.305 ns, hold +0.113 / +0.100 ns; shift hold: 7
+                                      buffers on 6 endpoints
+Global route        17:26:16 21.4     overflow 0; setup +0.118 ns, hold +0.183 / +0.100 ns
+Detailed route      18:43:16 77.0     0 violations after the antenna round
+Final               18:43:45 0.5      setup -0.684 ns, hold -0.493 / -0.325 ns (its extraction)
+ECO                 ECO_END  ECO_MIN  ECO_FIG
+=================== ======== ======== =============================================================
+
+Setup and hold are the flow's own, at the slow corner for setup and at
+the slow and fast corners for hold. The final stage's extraction reads
+0.80 ns of setup and 0.43 ns of hold below global routing, where run 23
+read setup -0.231 ns and hold -0.006 ns at the same stage. The ECO
+stage's first repair pass met both at +0.107 ns and +0.100 ns before
+its reroute.
+
+REST

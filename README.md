@@ -113,37 +113,43 @@ The following are not caught by any check of the project:
   edits), D4 (the latency cut also shortens clk_bus's strings; run 24
   takes the fix through global routing, not into a release), D5 (22
   delay strings too short to take the whole cut) and C1, C8 and C9 stay
-  open in `doc/design_review.rst`, each with its reason. P3's change is
-  made by the release 1.3 ECO.
+  open in `doc/design_review.rst`, each with its reason.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* The evaluated term of the LCAS sink's group enable changes no output
-  (an evaluated flag left at 1 is never read), so a mutant in it cannot
-  be caught. The sign-off draw holds none, and release 1.3 removed the
-  other such term. Five mutants of the draw survive in releases 1.2 and
-  1.3 alike: 3 and 12 (u_align.visit_active and the write-side reset
-  synchronizer's first stage without reset), 29 and 107 (terms of the
-  reassembly's due and step conditions) and 106 (a group enable held
-  high, which changes no port). The testbench is locked, and they have
-  no better test yet; the bars (26 of 30 and 14 of 20) pass with 27 and
-  18.
-* The functional ECO holds no other net's wires: the detailed router
-  moved the wires of six neighbouring nets (49 rerouted where the change
-  reconnects 43). Holding every other wire as special wiring while the
-  router ran (run 27) left a Metal2 spacing violation at group 0's copy
-  against one of the six, and its session crashed after the route. Its gate edits are written for the two gate kinds
-  that read group_complete in release 1.2's netlist (sg13g2_nor2b and
-  sg13g2_nand3b), and the stage stops on any other.
+* Five mutants of the RTL's draw survive (sign-off's mutant group at the
+  head of main, 27 of 30 and 18 of 20 caught, against bars of 26 and
+  14). 2 holds bank 4's chip select on with neither read nor write, which
+  no port shows; `make unprovisioned-selects` catches it in its quarter
+  run, but sign-off's bench has no chip-select watch. 12 leaves the
+  write-side reset synchronizer's first stage without reset. 29 lets an
+  LCAS group's evaluation go ahead without every member's fresh packet;
+  the lcas run caught it until its relocking member moved from timeslot
+  10 to 7, and a better test needs a bad packet in group 3's renumbering
+  multiframe, which the bench does not send yet. 105 holds a group power
+  enable high, which changes no port. 106 shortens the reassembly's pause
+  after a provisioning change by a cycle, which no run lines up with a
+  free staging entry.
+* The bank lets a read pass a write completed in its cycle. No read of
+  that word can come so early, because the written position reaches the
+  read limit five edges later, but the argument rests on the pipeline
+  depths of the H4 extractor, the alignment unit and the scheduler, and
+  no check guards them.
+* The first-word check of LCAS groups excuses a member that was not yet
+  locked and writing when its group started, from a model of lock and
+  first packet that the testbench keeps. No run reaches that exception,
+  and the model does not follow a reset of the bus domain alone.
+* The loss-of-lock case of the removal run hit the fault of review
+  finding F4 at seed 1, the seed that sign-off runs, in group 2 only, and
+  in 3 of 6 seeds of an earlier form of the case.
 * The netlist holds 192 logic cells whose outputs nothing reads (on
   u_xbar_out.channel_a and channel_b, kept by a keep attribute) and 28
   clock buffers that the clock tree passes left without a load; they
   cost area and some power. `make handoff-parasitics` lists them.
-* The testbench's runs took 33.6 to 56.3 s together in the sign-off
-  runs on the views of runs 22 and 23 (rtl_simulation_s), depending on
-  the machine's load, against the 40 s that sign-off notes for them,
-  since the regs run now spans 14 bus frames and the lcas run 81. At gate level the lcas run takes 17
-  minutes on the final netlist, so the configuration triples sign-off's
-  time-outs (patience = 3).
+* The testbench's 11 runs took 115 to 152 s together under the sign-off
+  command at the head of main (rtl_simulation_s), depending on the
+  machine's load, against the 40 s that sign-off notes for them. At gate
+  level the lcas run took 17 minutes on the final netlist of run 12, so
+  the configuration triples sign-off's time-outs (patience = 3).
 
 ## Tools
 
@@ -161,51 +167,51 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the formal proof of the core reset
 synchronizer (`make formal`), `signoff run signoff/vcat_ddc.toml
---only lock,design,bench,coverage,mutants`, `signoff run
-signoff/vcat_ddc_eco.toml --only lock,design,bench,mutants` on the
-patched copy of the RTL (`make eco-rtl`), the chip-select script, the flow through placement with its
-checks (unconstrained endpoints, constraints that match nothing, macro
-legality, supply connections, and the floorplan and scan targets), and
-`signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`. Only `SIGNOFF PASS` from a whole run of
-`signoff run signoff/vcat_ddc.toml` is a sign-off; the CI steps pass on
-`SIGNOFF PARTIAL` or `OPEN`, with every miss listed in `signoff/pending`.
+--only lock,design,bench,coverage,mutants`, the burst test at STAGE_DEPTH
+1, 2 and 4 (`make stage-depth`, a Verilator build of the testbench with
+the dut's STAGE_DEPTH set by a define, since the sign-off bench may not
+override a parameter), the chip-select script, the flow through
+placement with its checks (unconstrained endpoints, constraints that
+match nothing, macro legality, supply connections, and the floorplan and
+scan targets, an empty or missing scan chain included), and `signoff
+run --early` on the placed database. It ends with a line `ci: N passed,
+N failed`. Only `SIGNOFF PASS` from a whole run of `signoff run
+signoff/vcat_ddc.toml` is a sign-off; the CI steps pass on `SIGNOFF
+PARTIAL` or `OPEN`, with every miss listed in `signoff/pending`.
 
 `make model` runs the two Murphi protocol models (outside CI). `make`
-builds the hand-off views of release 1.3 in `build/handoff/` from a clean
-checkout: release 1.2's database first, then the functional ECO on it
-(`make eco-func`: the patched RTL copy, its synthesis, the check of
-`flow/scripts/eco_registers.py` that only the six group_complete
-registers changed, and the ECO stage), and from its database the GDS,
-LEF, Liberty of the func and shift modes at the slow and fast corners,
-the netlist with and without supply pins, SPEF and stand-alone SDC by
-mode and corner, and the scan chain order. `make signoff` then runs
-`signoff run signoff/vcat_ddc.toml` on release 1.2's views beside the
-ECO stage, `signoff run signoff/vcat_ddc_eco.toml` on the ECO's views,
-and the project's own scripts on the ECO's views: scan shift through every chain, the
-four-state reset check and the memory BIST on the netlist
-(`scripts/netlist/`), power ratios, gated flops, clocked flops by unit
-and utilization (`scripts/power/`), the chip selects of unprovisioned
-banks (`scripts/selects/`), and `make handoff-check`, which times the
-hand-off views alone in plain OpenSTA sessions and compares every WNS
-and WHS with the sign-off command's, and `make handoff-parasitics`,
-which counts the drivers without parasitics on the hand-off views by
-kind and fails on one that has a load. Each sign-off run holds about
-12 GB, so on a machine of 48 GB the `--release` run should follow `make
-signoff` rather than run beside its two sign-off runs (run 28).
-`make eco-picture` draws the ECO's
-database with the added cells ringed. `make clock-report` and
+builds the hand-off views in `build/handoff/` from a clean checkout, as
+one run from the RTL: synthesis, placement, clock tree, routing, the
+final stage and the ECO stage, whose database is the signed one, and
+from it the GDS, LEF, Liberty of the func and shift modes at the slow
+and fast corners, the netlist with and without supply pins, SPEF and
+stand-alone SDC by mode and corner, and the scan chain order. The flow
+runs 12 threads (`FLOW_THREADS`), the count at which it repeats. `make
+signoff` then runs `signoff run signoff/vcat_ddc.toml` on the ECO
+stage's views (`SIGNOFF_ARGS=--record` after a change that moves the
+recorded figures) and the project's own scripts beside it: scan shift
+through every chain, the four-state reset check and the memory BIST on
+the netlist (`scripts/netlist/`), power ratios, gated flops, clocked
+flops by unit and utilization (`scripts/power/`), the chip selects of
+unprovisioned banks (`scripts/selects/`), and `make handoff-check`, which
+times the hand-off views alone in plain OpenSTA sessions and compares
+every WNS and WHS with the sign-off command's, and `make
+handoff-parasitics`, which counts the drivers without parasitics on the
+hand-off views by kind and fails on one that has a load. A sign-off run
+holds about 12 GB, so on a machine of 48 GB the `--release` run should
+follow `make signoff` rather than run beside it. `make clock-report` and
 `make clock-report-signed` report the clock tree of the tree stage and of
 the signed database (insertion delay by clock and by branch at the slow
-and fast corners, the port registers' spread, and
-each macro clock's lead and the hold at its inputs), `make power-breakdown` splits the power by unit,
-clock branch and clock cell, `make power-tree` measures the three
-workloads on a clock-tree database with wires estimated from placement,
-`make branch-paths` lists the timing paths between clock branches and
-each branch's insertion delay, `make clock-layers` gives the routed clock
-wire by layer, `make input-hold-cells` counts the hold repair cells in
-the cones of the ahb_* inputs (`INPUT_PREFIX` for other ports), and `make ir-maps` draws the static IR drop of each rail
-from the sign-off run. `make formal` proves the removal cut into the core
+and fast corners, the port registers' spread, and each macro clock's
+lead and the hold at its inputs), `make power-breakdown` splits the
+power by unit, clock branch and clock cell, `make power-tree` measures
+the three workloads on a clock-tree database with wires estimated from
+placement, `make branch-paths` lists the timing paths between clock
+branches and each branch's insertion delay, `make clock-layers` gives
+the routed clock wire by layer, `make input-hold-cells` counts the hold
+repair cells in the cones of the ahb_* inputs (`INPUT_PREFIX` for other
+ports), and `make ir-maps` draws the static IR drop of each rail from
+the sign-off run. `make formal` proves the removal cut into the core
 reset synchronizer (`flow/formal/`).
 
 ## Layout of the repository
@@ -217,8 +223,8 @@ reset synchronizer (`flow/formal/`).
 | model/ | Murphi protocol models and the Python reference model |
 | tests/cases/ | directed cases written by the reference model |
 | flow/ | constraints by mode, ORFS configuration and the Tcl stages |
-| signoff/ | sign-off configurations of release 1.2 and of the release 1.3 ECO, locked limits and pending list |
-| eco/ | RTL patch of the release 1.3 ECO, applied by make to a copy of rtl/ |
-| scripts/ | CI steps, floorplan check and the project's own netlist, power and chip-select scripts |
+| signoff/ | sign-off configuration, locked limits and pending list, and release 1.3's ECO configuration (outside the build) |
+| eco/ | RTL patch of the release 1.3 ECO, outside the build since rtl/ carries its change |
+| scripts/ | CI steps, floorplan check and the project's own netlist, power, chip-select and STAGE_DEPTH scripts |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | table of runs and a record of each run that decided something |
