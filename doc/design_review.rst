@@ -1063,7 +1063,7 @@ Severity is as in section 1, and the findings are listed below.
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - STATUS_F1
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on this RTL; run 29, its first layout, grew the outline and cannot be signed
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1075,7 +1075,7 @@ Severity is as in section 1, and the findings are listed below.
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - STATUS_F2
+     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on this RTL; the member protocol model finds no error (120,511 states); run 29 cannot be signed
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1085,7 +1085,7 @@ Severity is as in section 1, and the findings are listed below.
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - STATUS_F3
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on this RTL; run 29 cannot be signed
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1095,7 +1095,7 @@ Severity is as in section 1, and the findings are listed below.
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - STATUS_F4
+     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on this RTL, at seed 1 only; run 29 cannot be signed
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1105,7 +1105,7 @@ Severity is as in section 1, and the findings are listed below.
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - STATUS_F5
+     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on this RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 29 cannot be signed
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1115,7 +1115,7 @@ Severity is as in section 1, and the findings are listed below.
        and a first round ahead of the first boundary is accepted only
        after that packet's decode.
      - every testbench run with an LCAS group
-     - STATUS_F6
+     - closed by commit 9efed84: the restored check fails on release 1.3's RTL in +test=lcas_start (group 0's first word matches no round) and every run passes on this RTL
    * - F7
      - M
      - The floorplan check of CI printed OPEN and passed when no scan
@@ -1123,7 +1123,7 @@ Severity is as in section 1, and the findings are listed below.
      - An empty or missing chain fails the check. On a placement
        without stitching it printed eight empty chains and failed.
      - make flow-ci
-     - STATUS_F7
+     - closed by commit ca69e5f: on a placement without stitching the check printed eight empty chains and 1 failed, where it had printed OPEN and passed
    * - F8
      - M
      - In the shift mode scan_in[0] was counted from clk, about 1.1 ns
@@ -1132,4 +1132,4 @@ Severity is as in section 1, and the findings are listed below.
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - STATUS_F8
+     - open for the layout. Run 29's shift hold repair inserted 7 buffers on 6 endpoints with the new constraint; its sign-off is not a release

@@ -10,17 +10,26 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of release 1.4 (run 29)](runs/29_route.png)
+![Routed layout of release 1.2 (run 23)](runs/22_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-release 1.4 before fill, drawn from run 29's database
-(`runs/29_release_1_4.rst`). The root clock gates and their enable logic
-sit in the centre band.
+release 1.2 before fill, drawn from run 22's database, which equals run
+23's. Release 1.3 adds 18 cells to it (`runs/26_eco_cells.png`). The root
+clock gates and their enable logic sit in the centre band.
 
-**Status: STATUS29**
+**Status: release 1.3 is the signed release, and the RTL of this revision
+is not yet signed off.** Release 1.3 (run 28, commit 3d792b8) is signed
+with its configuration (its run under the release bars gave no
+verdict), and its views are built at commit 7766321 (see below). The RTL here, release 1.4, mends five faults of release 1.3, and
+its first layout, run 29, is a trial: it was sized from the cell area,
+so its outline grew to a die of 8,092,759 um2, outside the goal of
+8,066,000 to 8,066,500 um2 that keeps the block's footprint, and it
+cannot be signed. The floorplan stage now keeps the freeze's outline,
+and release 1.4 is signed once a run from this revision passes
+(`runs/29_release_1_4.rst`).
 
-Release 1.4 is a new layout from the RTL, since it mends five faults
+Release 1.4 is laid out as a new run from the RTL. It mends five faults
 that directed tests at the ports found in release 1.3 (section 7 of
 `doc/design_review.rst`). An LCAS group no longer starts to read before
 a locked, writing member has its first good packet, RS-Ack acknowledges
