@@ -26,7 +26,11 @@ ECO changes no port, pin, region, budget or clock tree. Its sign-off
 gave figures within 0.3 ps of release 1.2's, so the figures of run 23
 below hold for release 1.3 too. Release 1.3's configuration is signed
 off (SIGNOFF PASS in run 28), its run under the release bars has no
-verdict yet, and the hand-off views are release 1.3's.
+verdict yet, and the hand-off views are release 1.3's. The RTL of the
+present revision (release 1.4) mends five faults of release 1.3 at the
+ports (section 7 of the vcat_ddc Design Review) and is not yet laid out
+into signed views; its first layout, run 29, is a trial whose outline
+grew beyond the block's footprint.
 
 2 Clocks
 ========
@@ -149,7 +153,10 @@ scan_in, scan_out south    both      shift clock  4.4 ns
 ================= ======== ========= ============ ===============
 
 scan_in[0] counts from clk_bus in both modes, because chain 0 starts on
-clk_bus flops. In the shift mode the functional ports are bounded to
+clk_bus flops. Release 1.3's shift views still count it from clk, so a
+chip timed with them must add the difference of the two insertion
+delays to its hold check (clk 1.898 ns against 0.701 to 0.775 ns for
+the clk_bus registers at the fast corner, run 23). In the shift mode the functional ports are bounded to
 one shift cycle (40 ns) without a hold check, since the tester neither
 drives nor samples them against the shift clock. scan_en and test_mode
 are static in each mode.

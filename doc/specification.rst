@@ -1175,7 +1175,13 @@ release 1.2's database rebuilt and edited by the functional ECO of
 section 13, with the RTL change of sections 4.5 and 8.2 as a patch. It
 is signed off with its configuration: the sign-off run of ``make
 signoff`` ended SIGNOFF PASS on run 28's views. The release run of
-``signoff`` on them has no verdict yet. The routed layouts of releases 1.1 and 1.2
+``signoff`` on them has no verdict yet. Release 1.4 carries release 1.3's
+change in the RTL itself and mends five faults found by directed tests
+at the ports, in the LCAS start, RS-Ack, MST, groups without LCAS and
+the bank port (sections 4.5, 5.3, 5.5 and 6.1), with 25 more flip-flops.
+It is laid out as a new run from the RTL, in the outline of the table
+above, which the floorplan stage keeps fixed since the RTL grew by about
+400 cells. It is not yet signed off. The routed layouts of releases 1.1 and 1.2
 give the figures below; the ECO adds 18 cells to release 1.2's and
 leaves these figures within their last digit.
 
