@@ -1,6 +1,6 @@
-=========================================
-Run 29: release 1.4, a new run from the RTL
-=========================================
+==========================================
+Run 29: trial layout of release 1.4's RTL
+==========================================
 
 Run 29 lays out the RTL with the five mends of section 7 of the design
 review, release 1.3's change to group_complete, and the shift
@@ -41,4 +41,35 @@ read setup -0.231 ns and hold -0.006 ns at the same stage. The ECO
 stage's first repair pass met both at +0.107 ns and +0.100 ns before
 its reroute.
 
-REST
+2. Outline
+==========
+
+The floorplan stage sized the core from the cell area at 53% and 1.5:1,
+as it had since the freeze. The 25 flip-flops and about 400 cells that
+the mends add gave a core of 3419.04 x 2279.34 um where the freeze's is
+3413.28 x 2275.56 um:
+
+::
+
+   Core 3419.04 x 2279.34 um, cells 1054059 um2, macros 3167354 um2, utilization 54.17%
+
+The die is then 3469.92 x 2332.26 um (8,092,759 um2), outside the goal
+die_area_um2 of 8,066,000 to 8,066,500 um2, and the block's footprint,
+its pin positions and the supply taps that the power sources of the
+sign-off configuration name all move. The run therefore cannot be
+signed. Commit 7267d7a gives the floorplan stage the freeze's outline
+(CORE_WIDTH and CORE_HEIGHT in flow/config.mk), which puts the same cells
+at about 53.2% of the core. The next run from the RTL is the candidate
+of release 1.4.
+
+3. Sign-off
+===========
+
+SIGNOFF_PART
+
+4. Not checked
+==============
+
+The run's databases were not compared with any other, since no earlier
+run has this RTL. The own scripts and the hand-off checks of ``make
+signoff`` OWN_PART

@@ -30,7 +30,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 26    (9)     ECO          +0.055    0          +0.076   0          0     48,944      --
 27    (10)    ECO          --        --         --       --         1     48,944      --
 28    3d792b8 ECO          +0.055    0          +0.076   0          0     48,944      --
-29    2ec00f8 ECO          R29WNS    R29TNS     R29HOLD  0          R29DRC 49,3xx      --
+29    (11)    ECO          R29WNS    R29TNS     R29HOLD  0          R29DRC --          --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -174,3 +174,8 @@ Records:
 * ``28_release_1_3.rst``: release 1.3, ``make signoff`` from a clean
   checkout of 3d792b8 and the ``--release`` run on its views, with the
   own scripts and hand-off checks.
+
+(11) Trial layout of release 1.4's RTL, ``make signoff`` in a clean
+clone of 2ec00f8 at 12 threads. Its outline grew with the RTL, so it
+cannot be signed (``29_release_1_4.rst``). The figures are the ECO
+stage's own, with sign-off's capacitance scaling.

@@ -65,7 +65,9 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 80a9d10 on run 23's views, release 1.3's on run 26's database, which
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
-run of `signoff/vcat_ddc_eco.toml` and its own scripts.
+run of `signoff/vcat_ddc_eco.toml` and its own scripts. Run 29, the
+trial layout of release 1.4's RTL, is not in the table, since it cannot
+be signed; its flow figures are in its record.
 
 | Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
 |---|---|---|---|---|
