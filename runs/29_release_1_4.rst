@@ -31,15 +31,36 @@ Clock tree          17:04:51 11.8     setup +0.305 ns, hold +0.113 / +0.100 ns; 
 Global route        17:26:16 21.4     overflow 0; setup +0.118 ns, hold +0.183 / +0.100 ns
 Detailed route      18:43:16 77.0     0 violations after the antenna round
 Final               18:43:45 0.5      setup -0.684 ns, hold -0.493 / -0.325 ns (its extraction)
-ECO                 ECO_END  ECO_MIN  ECO_FIG
+ECO                 20:10:41 84.5     365 and 10 cells added in two rounds, 119 diodes in three
+                                      antenna rounds; setup +0.125 ns, hold +0.118 / +0.074 ns
+                                      (its extraction), 0 routing violations, 0 antenna nets
+GDS                 20:13:09 2.5
 =================== ======== ======== =============================================================
 
 Setup and hold are the flow's own, at the slow corner for setup and at
-the slow and fast corners for hold. The final stage's extraction reads
-0.80 ns of setup and 0.43 ns of hold below global routing, where run 23
-read setup -0.231 ns and hold -0.006 ns at the same stage. The ECO
-stage's first repair pass met both at +0.107 ns and +0.100 ns before
-its reroute.
+the slow and fast corners for hold. The flow took 3 h 32 min to the ECO
+database at 12 threads, with a mutant run beside it until 17:32 and a
+sign-off bench run from 18:17. The final stage's extraction reads 0.80 ns
+of setup and 0.43 ns of hold below global routing, where run 23 read
+setup -0.231 ns and hold -0.006 ns at the same stage. The ECO stage
+closed both, as its log shows:
+
+::
+
+   Round 1, before repair: setup slow WNS 0.087 ns TNS 0.000 ns, hold slow 0.053 ns, hold fast -0.007 ns
+   ECO round 1: 365 cells added, 24 resized or moved, 766 nets to reroute
+   Round 2, before repair: setup slow WNS 0.174 ns TNS 0.000 ns, hold slow 0.124 ns, hold fast 0.075 ns
+   ECO round 2: 10 cells added, 2 resized or moved, 29 nets to reroute
+   After the ECO, extracted: setup slow WNS 0.125 ns TNS 0.000 ns, hold slow 0.118 ns, hold fast 0.074 ns
+
+Round 1 reads the SDC again over its own extraction, while the final
+stage reads it before its extraction, so that its port budgets may count
+from another register (a known weakness in the README). The gap between
+the two was not traced path by path.
+
+The picture (``29_route.png``, ``make picture PICTURE_STAGE=5_2_route``
+on this run's database) shows the routed cells before fill, with the
+banks and bands as in release 1.2.
 
 2. Outline
 ==========
@@ -65,11 +86,21 @@ of release 1.4.
 3. Sign-off
 ===========
 
-SIGNOFF_PART
+``signoff run signoff/vcat_ddc.toml -j 13`` was started at 20:13:26 on
+the ECO views from a clone of commit 9ac5b73, whose RTL is that of
+2ec00f8 and whose testbench adds the checks of the later commits, in
+place of the run that ``make signoff`` would have started after the
+hand-off views. It had given these verdicts when the work was stopped:
+
+::
+
+SIGNOFF_LINES
+
+It has no verdict, and the goals group would fail on the die area.
 
 4. Not checked
 ==============
 
 The run's databases were not compared with any other, since no earlier
 run has this RTL. The own scripts and the hand-off checks of ``make
-signoff`` OWN_PART
+signoff`` OWN_TEXT

@@ -30,7 +30,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 26    (9)     ECO          +0.055    0          +0.076   0          0     48,944      --
 27    (10)    ECO          --        --         --       --         1     48,944      --
 28    3d792b8 ECO          +0.055    0          +0.076   0          0     48,944      --
-29    (11)    ECO          R29WNS    R29TNS     R29HOLD  0          R29DRC --          --
+29    (11)    ECO          +0.125    0          +0.074   0          0     --          --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a

@@ -197,7 +197,8 @@ final stage and the ECO stage, whose database is the signed one, and
 from it the GDS, LEF, Liberty of the func and shift modes at the slow
 and fast corners, the netlist with and without supply pins, SPEF and
 stand-alone SDC by mode and corner, and the scan chain order. The flow
-runs 12 threads (`FLOW_THREADS`), the count at which it repeats. `make
+runs at a pinned 12 threads (`FLOW_THREADS`), since its results depend
+on the thread count. `make
 signoff` then runs `signoff run signoff/vcat_ddc.toml` on the ECO
 stage's views (`SIGNOFF_ARGS=--record` after a change that moves the
 recorded figures) and the project's own scripts beside it: scan shift
