@@ -90,11 +90,24 @@ of release 1.4.
 the ECO views from a clone of commit 9ac5b73, whose RTL is that of
 2ec00f8 and whose testbench adds the checks of the later commits, in
 place of the run that ``make signoff`` would have started after the
-hand-off views. It had given these verdicts when the work was stopped:
+hand-off views. It had given these verdicts by 20:57, when the work was stopped with
+gatesim, rtl, mutants, drc, lvs, timing, power and ir still running:
 
 ::
 
-SIGNOFF_LINES
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  bench        15 of 15 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  coverage     3 of 3 items passed, 172 s
+   PASS  crossings    9 of 9 items passed, 225 s
+   PASS  antenna      1 of 1 items passed, 540 s
+   PASS  placement    3 of 3 items passed, 1145 s
+   PASS  grid         7 of 7 items passed, 1685 s
 
 It has no verdict, and the goals group would fail on the die area.
 
@@ -103,4 +116,17 @@ It has no verdict, and the goals group would fail on the die area.
 
 The run's databases were not compared with any other, since no earlier
 run has this RTL. The own scripts and the hand-off checks of ``make
-signoff`` OWN_TEXT
+signoff`` ran beside it on the ECO views. Scan shift passed through 8
+chains (1,142 flops in seven, 1,143 in one) in 1,303 shift cycles, the
+four-state reset check found all 84 control bits known, and the netlist
+BIST ran in 20,497 cycles and reported the stuck bit of bank 5
+(BIST_FAIL_BANK 0x020). Gated flops were 8,975 of 9,137 (98.23%),
+utilization 52.91% at the floorplan and 56.50% on the final database,
+and standard-cell power 49.474 mW at full load, 4.218 mW idle (8.53%)
+and 19.900 mW at quarter load (40.22%). The chip selects of
+unprovisioned banks were 0 at idle and quarter load. ``make
+handoff-parasitics`` found 207 drivers without parasitics at each corner
+(9 inputs, 192 logic cells and 6 clock buffers), none with a load. ``make
+handoff-check`` failed, since the sign-off run of ``make signoff`` was
+stopped in favour of the one above and left no timing reports. These
+figures belong to the grown outline and are not release figures.
