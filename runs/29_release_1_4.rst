@@ -91,7 +91,8 @@ the ECO views from a clone of commit 9ac5b73, whose RTL is that of
 2ec00f8 and whose testbench adds the checks of the later commits, in
 place of the run that ``make signoff`` would have started after the
 hand-off views. It had given these verdicts by 20:57, when the work was stopped with
-gatesim, rtl, mutants, drc, lvs, timing, power and ir still running:
+the other groups (gatesim, rtl, mutants, drc, lvs and the timing,
+power and IR groups among them) not yet reported:
 
 ::
 
