@@ -79,8 +79,10 @@ die_area_um2 of 8,066,000 to 8,066,500 um2, and the block's footprint,
 its pin positions and the supply taps that the power sources of the
 sign-off configuration name all move. The run therefore cannot be
 signed. Commit 7267d7a gives the floorplan stage the freeze's outline
-(CORE_WIDTH and CORE_HEIGHT in flow/config.mk), which puts the same cells
-at about 53.2% of the core. The next run from the RTL is the candidate
+(CORE_WIDTH and CORE_HEIGHT in flow/config.mk). ``make flow-ci`` at that
+commit placed the same RTL in it at 53.09% utilization at the floorplan,
+with every item of the floorplan check passed and chains of 1,142 and
+1,143 flops. The next run from the RTL is the candidate
 of release 1.4.
 
 3. Sign-off
