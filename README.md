@@ -127,25 +127,21 @@ The following are not caught by any check of the project:
   open in `doc/design_review.rst`, each with its reason.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* Five mutants of the RTL's draw survive (sign-off's mutant group at the
-  head of main, 27 of 30 and 18 of 20 caught, against bars of 26 and
-  14). That group has not been run on the current lcas run, in which
-  timeslot 10 relocks in group 2 with no packet. There 29, which lets
-  group 2's evaluation go ahead without a fresh packet of timeslot 10,
-  fails the run's RS-Ack count when run alone. 2 holds bank 4's chip
-  select on with neither read nor write, which no port shows;
-  `make unprovisioned-selects` catches it in its quarter run, but
-  sign-off's bench has no chip-select watch. 12 leaves the write-side
-  reset synchronizer's first stage without reset, so after the first
-  reset the bus side's release passes one stage only and comes a clk_bus
-  cycle early. The specification gives no latency from the release to
-  the first bus_c1 taken, so no port check can tell, and the lost stage
-  matters only for metastability.
-  105 holds a group power enable high, which changes no port. 106 drops
-  the second cycle of group 1's pause after a provisioning change. The
-  spacing of a group's rounds in a drain also follows the alignment
-  sweep and the staging, and identical drains of group 1 already differ
-  by a cycle or two, so the missing cycle is not seen at the output.
+* Four mutants of the RTL's draw survive (sign-off's mutant group on the
+  testbench of this revision, 28 of 30 and 18 of 20 caught, against bars
+  of 26 and 14). 2 holds bank 4's chip select on with neither read nor
+  write, which no port shows; `make unprovisioned-selects` catches it in
+  its quarter run, but sign-off's bench has no chip-select watch. 12
+  leaves the write-side reset synchronizer's first stage without reset,
+  so after the first reset the bus side's release passes one stage only
+  and comes a clk_bus cycle early. The specification gives no latency
+  from the release to the first bus_c1 taken, so no port check can tell,
+  and the lost stage matters only for metastability. 105 holds a group
+  power enable high, which changes no port. 106 drops the second cycle
+  of group 1's pause after a provisioning change. The spacing of a
+  group's rounds in a drain also follows the alignment sweep and the
+  staging, and identical drains of group 1 already differ by a cycle or
+  two, so the missing cycle is not seen at the output.
 * The bank lets a read pass a write completed in its cycle. No read of
   that word can come so early, because the written position reaches the
   read limit five edges later, but the argument rests on the pipeline
