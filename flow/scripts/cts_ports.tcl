@@ -329,12 +329,67 @@ proc padded_tap_net {lever target reach} {
   return $best
 }
 
-set moved 0
-set taps 0
-set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
 proc lever_name {lever} {
   return "[[$lever getInst] getName]/[[$lever getMTerm] getName]"
 }
+
+# ---------------------------------------------------------------
+# Block gates whose port registers are late as a whole
+# ---------------------------------------------------------------
+
+# A block gate with gates of its own below it moves first where the
+# centre of its port registers lies 0.1 ns or more after the mean. The
+# register file's gate in run 30 came 0.64 ns late as a whole, with its
+# port registers over 1.4 ns, so that no net of its own branch was early
+# enough for its fine-grain gates. The levers below a moved block, and
+# its early registers, wait for the next pass, whose session sees the
+# move.
+set settled [dict create]
+set blocks_moved 0
+foreach gate [$block getInsts] {
+  if {![is_gate $gate] || [string match "u_clock_ctrl.*" [$gate getName]] || [leaf_gate $gate]} {
+    continue
+  }
+  set below [registers_deep $gate $arrival_of]
+  if {![llength $below] || [llength [lmap inst $below {expr {[dict exists $settled $inst] ? $inst : [continue]}}]]} {
+    continue
+  }
+  set group [lmap inst $below {dict get $arrival_of $inst}]
+  set centre [expr {([tcl::mathfunc::min {*}$group] + [tcl::mathfunc::max {*}$group]) / 2}]
+  if {$centre - $mean < 0.1} {
+    continue
+  }
+  set lever [$gate findITerm CLK]
+  set target [expr {[pin_arrival $lever] - ($centre - $mean)}]
+  set net [earlier_net $lever $target $reach]
+  if {$net eq ""} {
+    puts [format "No net for block gate %s at %.3f ns, target %.3f ns" [lever_name $lever] [pin_arrival $lever] $target]
+    continue
+  }
+  puts [format "Move block gate %s from %.3f ns to %s, target %.3f ns, estimate %.3f ns, %d port registers from %.3f to %.3f ns" \
+    [lever_name $lever] [pin_arrival $lever] [$net getName] $target $::chosen_estimate [llength $below] \
+    [tcl::mathfunc::min {*}$group] [tcl::mathfunc::max {*}$group]]
+  $lever disconnect
+  $lever connect $net
+  incr blocks_moved
+  foreach inst $below {
+    dict set settled $inst 1
+  }
+}
+foreach lever [dict keys $levers] {
+  set inst [$lever getInst]
+  foreach register [expr {[is_gate $inst] ? [registers_below $inst $arrival_of] : [list $inst]}] {
+    if {[dict exists $settled $register]} {
+      dict unset levers $lever
+      break
+    }
+  }
+}
+set early [lmap register $early {expr {[dict exists $settled $register] ? [continue] : $register}}]
+
+set moved 0
+set taps 0
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
 set parents_moved [dict create]
 dict for {lever excess} $levers {
   set target [expr {[pin_arrival $lever] - $excess}]
@@ -387,6 +442,14 @@ dict for {lever excess} $levers {
   set padding 0
   if {$net eq ""} {
     set net [padded_tap_net $lever $target [expr {3 * $reach}]]
+    set padding [expr {int(round(($target - $::chosen_estimate) / 0.12))}]
+  }
+  # The bus FIFO's read-side gate in the die's south-west corner found no
+  # net early enough within three reaches on run 30's tree, where the
+  # nearest trunk of its branch comes 1.0 ns late, so a corner gate may
+  # reach twice as far before it is left
+  if {$net eq ""} {
+    set net [padded_tap_net $lever $target [expr {6 * $reach}]]
     set padding [expr {int(round(($target - $::chosen_estimate) / 0.12))}]
   }
   if {$net eq ""} {
@@ -469,6 +532,6 @@ dict for {net members} $deficits {
 }
 global_connect
 detailed_placement
-puts "Pass $pass: [dict size $levers] late groups, $moved moved to earlier clock nets, $taps on taps of their own, $delayed early registers behind $strings strings of buffers"
+puts "Pass $pass: $blocks_moved block gates moved, [dict size $levers] late groups, $moved moved to earlier clock nets, $taps on taps of their own, $delayed early registers behind $strings strings of buffers"
 
 save_stage [expr {$::env(PORT_PASS) == $::env(PORT_PASSES) ? "4_0_ports" : "4_0_ports_$::env(PORT_PASS)"}]
