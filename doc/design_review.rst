@@ -1036,11 +1036,14 @@ fault of the text alone, and the findings are listed below.
 7 Port-level defect review
 ==========================
 
-Directed tests at the ports of release 1.3 found the faults below in
-the RTL, the testbench and the constraints. Each RTL fault has a
-testbench run that fails on release 1.3's RTL and passes on the mended
-RTL, and the mends are laid out as a new run from the RTL (run 29).
-Severity is as in section 1, and the findings are listed below.
+Directed tests at the ports of release 1.3 found the faults F1 to F8
+below in the RTL, the testbench and the constraints. Each RTL fault has
+a testbench run that fails on release 1.3's RTL and passes on the
+mended RTL, and the mends are laid out as a new run from the RTL. Run
+29, a trial, grew the outline, and run 30, the first layout in the
+freeze's outline, found F9 in the port step of the clock tree. Run 31,
+at commit ae8b516, is the candidate layout. Severity is as in section
+1, and the findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1063,7 +1066,7 @@ Severity is as in section 1, and the findings are listed below.
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on this RTL; run 29, its first layout, grew the outline and cannot be signed
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on this RTL; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1075,7 +1078,7 @@ Severity is as in section 1, and the findings are listed below.
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on this RTL; the member protocol model finds no error (120,511 states); run 29 cannot be signed
+     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on this RTL; the member protocol model finds no error (120,511 states); run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1085,7 +1088,7 @@ Severity is as in section 1, and the findings are listed below.
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on this RTL; run 29 cannot be signed
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on this RTL; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1095,7 +1098,7 @@ Severity is as in section 1, and the findings are listed below.
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on this RTL, at seed 1 only; run 29 cannot be signed
+     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on this RTL, at seed 1 only; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1105,7 +1108,7 @@ Severity is as in section 1, and the findings are listed below.
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on this RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 29 cannot be signed
+     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on this RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1132,4 +1135,29 @@ Severity is as in section 1, and the findings are listed below.
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - open for the layout. Run 29's shift hold repair inserted 7 buffers on 6 endpoints with the new constraint; its sign-off is not a release
+     - open for the layout. With the new constraint the shift hold repair inserted 7 buffers on 6 endpoints in run 29 and 1 buffer on 1 endpoint in run 30, and found no endpoint under its 0.1 ns margin in run 31, the candidate layout, which was ended before its sign-off (F9)
+   * - F9
+     - S
+     - Release 1.4 in the freeze's outline (run 30): the register file's
+       gate, a block gate on the ungated tree, came late as a whole, the
+       middle of its 588 port registers 0.66 ns after the clock's mean.
+       The port step moved a block gate only when its port registers
+       fitted the window together, which these did not, and no net of
+       the branch was early enough for its fine-grain gates, so 43 clock
+       pins found no net in the third pass. The bus FIFO's read-side gate
+       in the south-west corner found no net within three reaches. The
+       tree left the port registers of clk 5.067 to 6.495 ns against a
+       mean of 5.335 ns at the slow corner, 1.160 ns at worst and 213
+       over the 0.5 ns of the clocks check (own clock report, placement
+       parasitics). Run 29's tree left 80 beyond 0.3 ns before its third
+       pass and read 0.634 ns on its ECO database.
+     - The port step moves a block gate first where the middle of its
+       port registers lies 0.1 ns or more after the clock's mean, and a
+       clock pin with no net within three reaches takes a padded tap up
+       to six reaches away (commit ae8b516, Specification, section
+       11.1). On run 30's delay-string database the changed step left 84
+       port registers beyond 0.3 ns before its third pass, where the old
+       one left 326, and its database reads 0.327 ns at the slow corner.
+     - sign-off clocks (port skew at slow, typical and fast), the port
+       step's pass lines, own clock report
+     - open until a signed run. Run 31, the candidate at commit ae8b516, repeated the changed step's passes exactly, and its ECO database with the ECO's extraction reads 0.549 / 0.295 ns at the slow and fast corners, 28 registers over 0.5 ns at the slow corner (own clock report), so routing widened the tree stage's 0.327 ns by about 0.22 ns and the step needs more room; run 31 was ended before its sign-off

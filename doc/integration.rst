@@ -28,9 +28,10 @@ below hold for release 1.3 too. Release 1.3's configuration is signed
 off (SIGNOFF PASS in run 28), its run under the release bars has no
 verdict yet, and the hand-off views are release 1.3's. The RTL of the
 present revision (release 1.4) mends five faults of release 1.3 at the
-ports (section 7 of the vcat_ddc Design Review) and is not yet laid out
-into signed views; its first layout, run 29, is a trial whose outline
-grew beyond the block's footprint.
+ports (section 7 of the vcat_ddc Design Review) and is not yet signed
+off. Its candidate layout, run 31, is in release 1.3's outline and was
+not signed, because its port registers of clk lie up to 0.549 ns from
+the clock's mean.
 
 2 Clocks
 ========

@@ -1181,9 +1181,14 @@ at the ports, in the LCAS start, RS-Ack, MST, groups without LCAS and
 the bank port (sections 4.5, 5.3, 5.5 and 6.1), with 25 more flip-flops.
 It is laid out as a new run from the RTL, in the outline of the table
 above, which the floorplan stage keeps fixed since the RTL grew by about
-400 cells. It is not yet signed off. The routed layouts of releases 1.1 and 1.2
-give the figures below; the ECO adds 18 cells to release 1.2's and
-leaves these figures within their last digit.
+400 cells. It is not yet signed off. Its candidate is the layout of run
+31, ``make signoff`` at commit ae8b516 from the clock tree on, on the
+synthesis and placement of run 30, which was not signed because its
+port registers of clk lie up to 0.549 ns from the clock's mean (section
+11.1), and the release will be the layout of ``make signoff`` from a
+clean checkout. The routed layouts of
+releases 1.1 and 1.2 give the figures below; the ECO adds 18 cells to
+release 1.2's and leaves these figures within their last digit.
 
 =========================================== ============== ==============
 Figure                                      Run 19 (1.1)   Run 23 (1.2)
@@ -1328,23 +1333,33 @@ to 6.319 ns and from 1.568 to 2.455 ns.
 The clocks check of sign-off holds every register on a port path within
 0.5 ns of the clock's mean arrival at each corner, and every port budget
 of section 11.4 counts from the register nearest that mean. A register
-is on a port path when a timing check that a non-clock input reaches ends
-at it, rst_n's recovery into the register file included, or when it
+is on a port path when a timing check that a non-clock input reaches
+ends at it, rst_n's recovery into the register file included, or when it
 drives an output, 876 registers of clk, 701 of them in the AHB slave and
 register file. The flow holds them within 0.3 ns of the mean at the tree
-stage, since routing widens the spread. A late register moves to an
-earlier net of its own branch, or to a tap buffer fed from one, and an
-early one is delayed by a string of buf_2 that it shares with the other
-early registers of its clock net (``flow/scripts/cts_ports.tcl``). Behind
-a fine-grain gate with no gate below it, the gate's clock input moves
-instead. Only a buf_8 or buf_16 feeds a tap, since a tap on a buf_4 leaf
-net arrived 0.59 ns after its estimate, and where no net comes within
-0.25 ns of the target the latest one before it feeds the tap through
-buf_2 of 0.12 ns each. The step runs three times, each pass in a session
-of its own. The port registers then lie within 0.386 ns of the clock's
-mean at the slow corner and 0.182 ns at the fast corner at the tree
-stage, and 0.435 ns and 0.195 ns on run 23's ECO database with its
-extraction (own clock report), which sign-off's clocks group passes.
+stage, since routing widens the spread (``flow/scripts/cts_ports.tcl``).
+The step runs three times, each pass in a session of its own. Each pass
+first moves a block gate, one with gates of its own below it, to an
+earlier clock net where the middle of its port registers' arrivals lies
+0.1 ns or more after the clock's mean, by that difference. The gates and
+registers below a moved block wait for the next pass, which sees the
+move. A late register then moves to an earlier net of its own branch, or
+to a tap buffer fed from one, and an early one is delayed by a string of
+buf_2 that it shares with the other early registers of its clock net.
+Behind a fine-grain gate with no gate below it, the gate's clock input
+moves instead. Only a buf_8 or buf_16 feeds a tap, since a tap on a
+buf_4 leaf net arrived 0.59 ns after its estimate, and where no net
+comes within 0.25 ns of the target the latest one before it feeds the
+tap through buf_2 of 0.12 ns each. A tap is sought within three times
+the reach of 300 um. A clock pin that finds none there, such as the bus
+FIFO's read-side gate in the south-west corner of the die, takes a
+padded tap up to six times the reach away. On the step's database built
+from run 30's delay strings, which run 31 repeats byte for byte, the
+port registers lie within 0.327 ns of the clock's mean at the slow
+corner and 0.224 ns at the fast corner with placement parasitics, and
+within 0.549 ns and 0.295 ns on run 31's ECO database with its
+extraction (own clock report), against the 0.5 ns of sign-off's clocks
+check, which the slow corner misses.
 
 The enable flip-flops of the root gates are ungated registers, clocked
 at the common latency, well after the gates' clock inputs, which sit

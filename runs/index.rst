@@ -31,6 +31,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 27    (10)    ECO          --        --         --       --         1     48,944      --
 28    3d792b8 ECO          +0.055    0          +0.076   0          0     48,944      --
 29    (11)    ECO          +0.125    0          +0.074   0          0     --          --
+30    3a18972 detail route +0.107    0          +0.100   0          0     49,586      --
+31    (12)    ECO          +0.133    0          +0.033   0          0     49,586      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -79,6 +81,27 @@ figures the row repeats.
 commit 3d792b8 that held every other net's wires as special wiring
 during the detailed route (not committed). The session crashed after
 the route; the DRC figure is the router's own count.
+
+(11) Trial layout of release 1.4's RTL, ``make signoff`` in a clean
+clone of 2ec00f8 at 12 threads. Its outline grew with the RTL, so it
+cannot be signed (``29_release_1_4.rst``). The figures are the ECO
+stage's own, with sign-off's capacitance scaling.
+
+(12) Candidate of release 1.4: commit ae8b516 in a new folder, whose
+build folder holds run 30's results through detailed placement (the
+same inputs at ae8b516), then ``make signoff`` from the clock tree on at
+12 threads (``31_release_1_4.rst``). Its timing figures and DRC count
+are the ECO stage's own, with sign-off's capacitance scaling, and its
+overflow is the global route stage's. Its port registers of clk lie up
+to 0.549 ns from the clock's mean at the slow corner on the ECO
+database, so it was ended before its sign-off.
+
+Run 30 is the same RTL as run 29 in the freeze's outline, ``make
+signoff`` in a clean clone of 3a18972 at 12 threads, stopped in
+detailed routing because its clock tree left the port registers of clk
+outside the window of sign-off's clocks check (``30_release_1_4.rst``).
+Its figures are the global route stage's after repair, and its DRC
+count is the detailed router's before the antenna round.
 
 Run 20 rebuilt release 1.1 (commit 41ae56e, flow of 870de4a); its
 figures are the ECO stage's own with its extraction, and its sign-off
@@ -174,8 +197,12 @@ Records:
 * ``28_release_1_3.rst``: release 1.3, ``make signoff`` from a clean
   checkout of 3d792b8 and the ``--release`` run on its views, with the
   own scripts and hand-off checks.
-
-(11) Trial layout of release 1.4's RTL, ``make signoff`` in a clean
-clone of 2ec00f8 at 12 threads. Its outline grew with the RTL, so it
-cannot be signed (``29_release_1_4.rst``). The figures are the ECO
-stage's own, with sign-off's capacitance scaling.
+* ``29_release_1_4.rst``: trial layout of release 1.4's RTL, whose
+  outline grew with the cell area, with its partial sign-off and own
+  scripts (picture ``29_route.png``).
+* ``30_release_1_4.rst``: release 1.4's RTL in the freeze's outline,
+  stopped in detailed routing, with the port step's miss at the tree
+  stage, its cause and the changed step of commit ae8b516.
+* ``31_release_1_4.rst``: candidate of release 1.4, the tree of ae8b516
+  on run 30's placement through the ECO stage, with the sign-off groups
+  and own scripts that had reported.

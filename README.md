@@ -21,15 +21,32 @@ clock gates and their enable logic sit in the centre band.
 **Status: release 1.3 is the signed release, and the RTL of this revision
 is not yet signed off.** Release 1.3 (run 28, commit 3d792b8) is signed
 with its configuration (its run under the release bars gave no
-verdict), and its views are built at commit 7766321 (see below). The RTL here, release 1.4, mends five faults of release 1.3, and
-its first layout, run 29, is a trial: it was sized from the cell area,
-so its outline grew to a die of 8,092,759 um2, outside the goal of
-8,066,000 to 8,066,500 um2 that keeps the block's footprint, and it
-cannot be signed. The floorplan stage now keeps the freeze's outline,
-and release 1.4 is signed once a run from this revision passes
-(`runs/29_release_1_4.rst`).
+verdict), and its views are built at commit 7766321 (see below). The
+RTL here is release 1.4. Its first layout, run 29, is a trial: it was
+sized from the cell area, so its outline grew to a die of 8,092,759
+um2, outside the goal of 8,066,000 to 8,066,500 um2 that keeps the
+block's footprint, and it cannot be signed (`runs/29_release_1_4.rst`).
+The floorplan stage now keeps the freeze's outline. Run 30, the first
+layout in it, is a trial too: it was stopped in detailed routing
+because its clock tree left the port registers of clk outside the
+window of sign-off's clocks check, and commit ae8b516 mends the port
+step of the tree stage (`runs/30_release_1_4.rst`). Run 31 is the
+candidate, `make signoff` at commit ae8b516 from the clock tree on, on
+run 30's synthesis and placement (`runs/31_release_1_4.rst`).
+Its ECO stage met setup +0.133 ns and hold +0.112 / +0.033 ns at its
+own extraction, with no routing or antenna violation, and its mean clk
+insertion delay is 4.655 ns at the slow corner. Its port registers of
+clk, however, lie up to 0.549 ns from the clock's mean at the slow
+corner (own clock report on the ECO database), over the 0.5 ns of
+sign-off's clocks check, so it was ended before its sign-off. The next
+step is a port step that keeps room for routing, and then the run of
+the release itself, `make signoff` from a clean checkout of this
+revision, about 3.5 h to the ECO views at 12 threads and then the
+sign-off run. Release 1.4 is signed off once that run ends SIGNOFF PASS
+with every own script passed.
 
-Release 1.4 is laid out as a new run from the RTL. It mends five faults
+Release 1.4 is laid out as a new run from the RTL, in the outline fixed
+at the freeze, so it keeps the block's footprint. It mends five faults
 that directed tests at the ports found in release 1.3 (section 7 of
 `doc/design_review.rst`). An LCAS group no longer starts to read before
 a locked, writing member has its first good packet, RS-Ack acknowledges
@@ -65,9 +82,10 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 80a9d10 on run 23's views, release 1.3's on run 26's database, which
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
-run of `signoff/vcat_ddc_eco.toml` and its own scripts. Run 29, the
-trial layout of release 1.4's RTL, is not in the table, since it cannot
-be signed; its flow figures are in its record.
+run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4 is
+not in the table, since it is not yet signed off. Its trial layouts,
+runs 29 and 30, and its candidate, run 31, give their figures in their
+records.
 
 | Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
 |---|---|---|---|---|
