@@ -24,6 +24,7 @@ module ddc_align (
   output logic [5:0]   group_any,
   output logic [5:0]   group_reading,
   output logic [113:0] group_lowest,
+  output logic [113:0] group_lowest_next,
   output logic [113:0] group_highest,
   output logic [5:0]   group_loa,
   output logic [5:0]   loa_event,
@@ -289,6 +290,9 @@ module ddc_align (
     for (int g = 0; g < 6; g++) begin
       group_lowest[19*g +: 19]  = lowest_result[g];
       group_highest[19*g +: 19] = highest_result[g];
+      // The lowest position in force in the next cycle, for compares that
+      // are registered
+      group_lowest_next[19*g +: 19] = result_update ? lowest_sum[g] : lowest_result[g];
     end
   end
 

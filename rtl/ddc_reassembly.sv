@@ -16,8 +16,8 @@ module ddc_reassembly #(
   input  logic [5:0]   group_any,
   input  logic [5:0]   group_reading,
   input  logic [113:0] group_lowest,
+  input  logic [113:0] group_lowest_next,
   input  logic [113:0] group_highest,
-  input  logic         result_update,
   input  logic         view_change,
 
   // member configuration in force at the read position
@@ -80,12 +80,16 @@ module ddc_reassembly #(
 
   // Each group keeps RP, the position after it and RP's bank address. The
   // compares that decide a grant are made one cycle ahead for both RP and
-  // the position after it, and the one that applies is registered. After a
-  // load of RP, or when the read limit changes, the group waits a cycle.
+  // the position after it, against the lowest position in force in the
+  // next cycle, and the one that applies is registered. So a grant is
+  // always judged against the read limit of its own cycle, also in the
+  // cycle after a result update. After a load of RP the group waits a
+  // cycle.
   logic [18:0] read_position [6];
   logic [18:0] read_next     [6];
   logic [9:0]  read_word     [6];
   logic [18:0] lowest        [6];
+  logic [18:0] lowest_next   [6];
   logic [18:0] highest       [6];
   logic [5:0]  available_here;
   logic [5:0]  available_next;
@@ -99,8 +103,9 @@ module ddc_reassembly #(
   logic [5:0]  was_reading;
 
   for (genvar g = 0; g < 6; g++) begin : g_group_compare
-    assign lowest[g]  = group_lowest[19*g +: 19];
-    assign highest[g] = group_highest[19*g +: 19];
+    assign lowest[g]      = group_lowest[19*g +: 19];
+    assign lowest_next[g] = group_lowest_next[19*g +: 19];
+    assign highest[g]     = group_highest[19*g +: 19];
 
     // Word RP is readable when every counted member has written it, that
     // is when lowest - RP > -1 (-1 = 189 * -1 + 188)
@@ -108,7 +113,7 @@ module ddc_reassembly #(
       .PAIRS (-1),
       .WORDS (188)
     ) u_available_here (
-      .position_a (lowest[g]),
+      .position_a (lowest_next[g]),
       .position_b (read_position[g]),
       .greater    (available_here[g])
     );
@@ -117,7 +122,7 @@ module ddc_reassembly #(
       .PAIRS (-1),
       .WORDS (188)
     ) u_available_next (
-      .position_a (lowest[g]),
+      .position_a (lowest_next[g]),
       .position_b (read_next[g]),
       .greater    (available_next[g])
     );
@@ -340,7 +345,7 @@ module ddc_reassembly #(
       pair_entered  <= load | (step & entering);
       pair_settling <= load | (step & entering) | pair_entered;
       for (int g = 0; g < 6; g++) begin
-        available_q[g] <= ~result_update & ~load[g] & (step[g] ? available_next[g] : available_here[g]);
+        available_q[g] <= ~load[g] & (step[g] ? available_next[g] : available_here[g]);
         if (load[g]) begin
           if (group_any[g]) begin
             read_position[g] <= position_increment(lowest[g]);

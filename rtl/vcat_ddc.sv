@@ -317,6 +317,7 @@ module vcat_ddc #(
 
   logic [5:0]   group_any;
   logic [113:0] group_lowest;
+  logic [113:0] group_lowest_next;
   logic [113:0] group_highest;
   logic         result_update;
 
@@ -336,6 +337,7 @@ module vcat_ddc #(
     .group_any        (group_any),
     .group_reading    (group_reading),
     .group_lowest     (group_lowest),
+    .group_lowest_next(group_lowest_next),
     .group_highest    (group_highest),
     .group_loa        (group_loa),
     .loa_event        (loa_event),
@@ -370,8 +372,8 @@ module vcat_ddc #(
     .group_any       (group_any),
     .group_reading   (group_reading),
     .group_lowest    (group_lowest),
+    .group_lowest_next(group_lowest_next),
     .group_highest   (group_highest),
-    .result_update   (result_update),
     .view_change     (view_change),
     .payload         (payload),
     .member_rank     (member_rank),
