@@ -241,8 +241,11 @@ MFI2[7:4] is captured at MFI1 = 0 and MFI2[3:0] at MFI1 = 1. Lock is
 declared at the H4 of a frame with MFI1 = 1 when the H4s with MFI1 = 15,
 0 and 1 arrived in consecutive frames (consecutive J1s, none skipped).
 The MFI of that frame is {captured MFI2, 1}, and writing starts at the
-next J1, with the frame of MFI1 = 2. Lock is therefore declared at most
-17 frames after the first H4 received.
+next J1, with the frame of MFI1 = 2. A member of an LCAS group writes
+only while its decoded CTRL is not IDLE or its applied CTRL is NORM or
+EOS, so a member that is added has a valid written word position only
+from its first word after the ADD (section 5.1). Lock is therefore
+declared at most 17 frames after the first H4 received.
 
 In lock, the MFI of each frame is predicted at its J1 as the previous MFI
 plus one (mod 4096). Loss of multiframe (LOM) occurs when:
