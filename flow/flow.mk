@@ -299,7 +299,7 @@ handoff-parasitics: $(addprefix handoff-parasitics-,$(HANDOFF_CORNERS))
 # writes its own views, which FLOW_SIGNED names below.
 export ECO_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 
-$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl flow/scripts/eco_ports.tcl $(STAGE_COMMON)
+$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl $(STAGE_COMMON)
 	$(call stage,7_eco,eco)
 
 $(FLOW_ECO)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.odb

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] eco_ports.tcl]
 
 read_db [file join $::env(FLOW_FINAL) vcat_ddc.odb]
 set block [ord::get_db_block]
@@ -133,10 +132,6 @@ proc legalize_changed {before} {
 proc reroute_changed {before label} {
   set start [clock seconds]
   set touched [dict create]
-  foreach net $::moved_pin_nets {
-    dict set touched $net 1
-  }
-  set ::moved_pin_nets {}
   set added 0
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -180,7 +175,6 @@ proc repair_route_antennas {} {
   }
 }
 set eco_drive_buffers 0
-set moved_pin_nets {}
 
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
@@ -214,16 +208,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [instance_state]
 
   global_route -start_incremental
-
-  # The moves edit the netlist under the parasitics, so both are read
-  # again over it
-  if {$round == 1} {
-    set moved_pin_nets [eco_port_moves]
-    estimate_parasitics -placement
-    foreach spef $spef_files {
-      read_spef_corners $spef
-    }
-  }
 
   # Legalizing moved new cells up to 266 um from where repair sized them
   # (run 08), so each round repairs and legalizes twice before routing,
@@ -300,4 +284,3 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
 read_spef_corners [file join $::env(FLOW_RESULTS) 7_eco.spef]
 report_stage_slack "After the ECO, extracted"
-eco_port_window "Port registers after the ECO, extracted"
