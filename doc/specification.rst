@@ -381,7 +381,11 @@ reads is evaluated when all of the following hold:
   and every such member has a fresh packet,
 * no member of the group has a pending change,
 * the ranks and X have settled, that is, no control packet has been
-  decoded and no change applied in the last 15 cycles (section 6.1).
+  decoded and no change applied in the last 15 cycles (section 6.1),
+* the group's RS-Ack hold has ended. A toggle of lcas_rs_ack[g] starts
+  the hold, which lasts 206,081 to 206,144 cycles (3,221 ticks of 64
+  cycles, the first of them one to 64 cycles after the toggle), at least
+  a multiframe (2.0 ms) at 103 MHz.
 
 The first evaluation after the group starts to read only records X and
 the payload flag and rank of every member as the reference. Each later
@@ -395,16 +399,21 @@ it is acknowledged even when the members concerned carry no payload. A
 member that has lost lock keeps its applied CTRL and SQ, so its failure
 alone is no renumbering. IDLE members take part in neither the freshness
 nor the comparison, and members out of lock take no part in the
-freshness. Because every evaluation clears the freshness of the group's
-locked members, RS-Ack changes at most once a multiframe, and only after
-every decoded change has applied at the read position.
+freshness. Because of the hold, each value of lcas_rs_ack[g] stays for at
+least a multiframe, also when the member whose packets come last leaves
+the freshness or an evaluation was held past the packets, and a change
+that applies during the hold is acknowledged by the first evaluation
+after it. RS-Ack changes only after every decoded change has applied at
+the read position.
 
 The conditions are registered for each group before the evaluation, in
 group_present (a locked member that is not IDLE), group_pending,
 group_complete (every such member fresh), group_differs and
 group_renumbered (a renumbering applied since the last evaluation, cleared
 while the group does not read). group_complete resets to 1, its value
-with no member present.
+with no member present. The hold is a 12-bit count for each group, with
+a 6-bit tick counter shared by the groups that runs only while a hold
+does.
 
 4.6 Groups without LCAS
 -----------------------

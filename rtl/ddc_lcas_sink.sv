@@ -472,11 +472,11 @@ module ddc_lcas_sink (
   // has had a good packet since the last evaluation, with no CRC error or
   // loss of multiframe after it, and none of its members has a change
   // pending, so that a change is acknowledged once it applies at the read
-  // position. The first evaluation after the group starts takes X and the
-  // ranks as the reference. A later one toggles RS-Ack when they differ from
-  // the reference, which it then updates, or when a renumbering has applied
-  // since the last evaluation. Ranks and X are taken only while they are
-  // settled.
+  // position, and no RS-Ack hold runs. The first evaluation after the group
+  // starts takes X and the ranks as the reference. A later one toggles
+  // RS-Ack when they differ from the reference, which it then updates, or
+  // when a renumbering has applied since the last evaluation. Ranks and X
+  // are taken only while they are settled.
   logic [11:0] acked_payload;
   logic [3:0]  acked_rank  [12];
   logic [3:0]  acked_count [6];
@@ -496,6 +496,8 @@ module ddc_lcas_sink (
   logic [5:0]  acked_valid;
   logic [11:0] member_evaluate;
   logic [11:0] member_snapshot;
+  logic [5:0]  ack_toggle;
+  logic [5:0]  ack_held;
 
   // A group's registers load while one of its members is in service, a
   // member's payload flag or pending change is still set, or one of them
@@ -541,7 +543,8 @@ module ddc_lcas_sink (
         end
       end
       evaluate[g] = group_present[g] & group_complete[g] & ~group_pending[g] & group_lcas[g] & group_reading[g]
-                  & ~evaluated[g] & ~lom_seen & ~settle_trigger & ~config_settling;
+                  & ~evaluated[g] & ~lom_seen & ~settle_trigger & ~config_settling & ~ack_held[g];
+      ack_toggle[g] = evaluate[g] & acked_valid[g] & (group_differs[g] | group_renumbered[g]);
     end
     for (int t = 0; t < 12; t++) begin
       member_evaluate[t] = 1'b0;
@@ -609,12 +612,57 @@ module ddc_lcas_sink (
         end else if (evaluate[g] && !acked_valid[g]) begin
           acked_valid[g] <= 1'b1;
           acked_count[g] <= group_count[4*g +: 4];
-        end else if (evaluate[g] && (group_differs[g] || group_renumbered[g])) begin
+        end else if (ack_toggle[g]) begin
           acked_count[g] <= group_count[4*g +: 4];
           lcas_rs_ack[g] <= ~lcas_rs_ack[g];
         end
       end
     end
+  end
+
+  // ==========================================================================
+  // RS-Ack hold
+  // ==========================================================================
+
+  // A toggle holds the group's next evaluation for 3,221 ticks of 64
+  // cycles. The first tick can come one cycle after the toggle, so the hold
+  // lasts 206,081 to 206,144 cycles, at least a multiframe (2.0 ms) for a
+  // clock of up to 103 MHz. Without it, an evaluation could follow the previous one by
+  // less than a multiframe when the member whose packets come last leaves
+  // the freshness, or when the previous one was held past the packets.
+  localparam logic [5:0]  HOLD_TICK_LAST = 6'd63;
+  localparam logic [11:0] HOLD_TICKS     = 12'd3221;
+
+  logic [5:0]  hold_prescale;
+  logic        hold_tick;
+  logic [11:0] ack_hold [6];
+
+  assign hold_tick = hold_prescale == HOLD_TICK_LAST;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_prescale <= '0;
+    else if (|ack_held)
+      hold_prescale <= hold_tick ? 6'd0 : hold_prescale + 6'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 6; g++)
+        ack_hold[g] <= '0;
+    end else begin
+      for (int g = 0; g < 6; g++) begin
+        if (ack_toggle[g])
+          ack_hold[g] <= HOLD_TICKS;
+        else if (hold_tick && ack_held[g])
+          ack_hold[g] <= ack_hold[g] - 12'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 6; g++)
+      ack_held[g] = ack_hold[g] != 12'd0;
   end
 
   // ==========================================================================
