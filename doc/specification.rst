@@ -241,11 +241,11 @@ MFI2[7:4] is captured at MFI1 = 0 and MFI2[3:0] at MFI1 = 1. Lock is
 declared at the H4 of a frame with MFI1 = 1 when the H4s with MFI1 = 15,
 0 and 1 arrived in consecutive frames (consecutive J1s, none skipped).
 The MFI of that frame is {captured MFI2, 1}, and writing starts at the
-next J1, with the frame of MFI1 = 2. A member of an LCAS group writes
+next J1, with the frame of MFI1 = 2. Lock is therefore declared at most
+17 frames after the first H4 received. A member of an LCAS group writes
 only while its decoded CTRL is not IDLE or its applied CTRL is NORM or
 EOS, so a member that is added has a valid written word position only
-from its first word after the ADD (section 5.1). Lock is therefore
-declared at most 17 frames after the first H4 received.
+from its first word after the ADD (section 5.1).
 
 In lock, the MFI of each frame is predicted at its J1 as the previous MFI
 plus one (mod 4096). Loss of multiframe (LOM) occurs when:
@@ -657,9 +657,12 @@ Within a round, words leave on consecutive cycles while out_ready is
 high. Between the rounds of one group, the rate depends on STAGE_DEPTH,
 the number of staged words per timeslot. With two or more, the next
 round is read while the current one drains, so consecutive rounds leave
-back to back. With one, the next read can start only when the last word
-of the round leaves, and its word must be staged within X cycles, so
-that a group of six still leaves one word every two cycles. That is 5.7
+back to back. Stages of the output pipeline that are empty when
+out_ready falls stay empty until it rises, so up to two idle cycles can
+come before the next round after out_ready returns. With one, the next
+read can start only when the last word of the round leaves, and its word
+must be staged within X cycles, so that a group of six still leaves one
+word every two cycles. That is 5.7
 times the full-load average of one word every 11.35 cycles. A group of
 one member gets at most one round every 2 cycles (section 6.1), so its
 burst rate is at most one word every 2 cycles at any STAGE_DEPTH. The
