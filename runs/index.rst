@@ -33,6 +33,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 29    (11)    ECO          +0.125    0          +0.074   0          0     --          --
 30    3a18972 detail route +0.107    0          +0.100   0          0     49,586      --
 31    (12)    ECO          +0.133    0          +0.033   0          0     49,586      --
+32    1d19dcf ECO          +0.190    0          +0.074   0          0     49,871      --
+33    (13)    ECO          -0.413    -0.815     +0.037   --         --    49,586      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -95,6 +97,12 @@ are the ECO stage's own, with sign-off's capacitance scaling, and its
 overflow is the global route stage's. Its port registers of clk lie up
 to 0.549 ns from the clock's mean at the slow corner on the ECO
 database, so it was ended before its sign-off.
+
+(13) Trial of port-register moves in the ECO stage (commit 381c31d) on
+run 31's final database, one repair round, no check or antenna round, 4
+threads (``33_eco_port_trials.rst``). Its figures are the stage's own
+after that round's reroute, so its setup is not a stage result. Commit
+37b7ea0 reverts the step.
 
 Run 30 is the same RTL as run 29 in the freeze's outline, ``make
 signoff`` in a clean clone of 3a18972 at 12 threads, stopped in
@@ -206,3 +214,9 @@ Records:
 * ``31_release_1_4.rst``: candidate of release 1.4, the tree of ae8b516
   on run 30's placement through the ECO stage, with the sign-off groups
   and own scripts that had reported.
+* ``32_release_1_4.rst``: release 1.4's layout before the RS-Ack hold,
+  ``make signoff`` from a clean checkout of 1d19dcf, SIGNOFF PASS with
+  the own scripts and hand-off checks (picture ``32_route.png``).
+* ``33_eco_port_trials.rst``: port registers of clk moved on the
+  extraction in the ECO stage, tried twice on run 31's final database
+  and not taken into the flow.
