@@ -47,7 +47,7 @@ step "reset synchronizer proof" make --no-print-directory formal
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci run signoff/vcat_ddc.toml --only lock,design,bench,coverage,mutants -j "$JOBS"
 
-step "burst and drain rates at STAGE_DEPTH 1, 2 and 4" make --no-print-directory stage-depth
+step "burst, drain and RS-Ack hold runs at STAGE_DEPTH 1, 2 and 4" make --no-print-directory stage-depth
 step "chip selects of unprovisioned banks" make --no-print-directory unprovisioned-selects
 
 # ---------------------------------------------------------------

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_stage_depth.sh : burst and drain runs at each STAGE_DEPTH
+# run_stage_depth.sh : burst, drain and RS-Ack hold runs by STAGE_DEPTH
 # ----------------------------------------------------------------------------
 
 # Usage: run_stage_depth.sh WORK_DIR PERIOD_NS DEPTH...
-# Runs WORK_DIR/depth_N/bench +test=burst and then +test=drain for each
-# depth N, the depths side by side, and passes only when every run ends
+# Runs WORK_DIR/depth_N/bench +test=burst, +test=drain and +test=rs_ack_hold
+# for each depth N, the depths side by side, and passes only when every run ends
 # with BENCH PASS.
 
 set -u
@@ -15,7 +15,7 @@ shift 2
 depths=("$@")
 
 limit_seconds=300
-tests=(burst drain)
+tests=(burst drain rs_ack_hold)
 
 if [ ${#depths[@]} -eq 0 ]; then
   echo "STAGE DEPTH FAIL: no depth named"
@@ -72,7 +72,7 @@ for depth in "${depths[@]}"; do
       grep -q '^%Error' "$log" && problems+=("simulator error")
     fi
 
-    summary=$(grep -oE "$test: [0-9]+ (rounds|drains) at STAGE_DEPTH [0-9]+, .*" "$log" 2>/dev/null | head -1)
+    summary=$(grep -oE "$test: ([0-9]+ (rounds|drains) at STAGE_DEPTH [0-9]+, .*|lcas_rs_ack\[[0-9]\] toggled for .*)" "$log" 2>/dev/null | head -1)
     if [ ${#problems[@]} -eq 0 ]; then
       echo "STAGE_DEPTH $depth $test: PASS in $seconds s (${summary:-no summary})"
     else

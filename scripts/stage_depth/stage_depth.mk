@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# stage_depth.mk : burst and drain tests at each STAGE_DEPTH
+# stage_depth.mk : burst, drain and RS-Ack hold tests by STAGE_DEPTH
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------
@@ -48,7 +48,7 @@ $(STAGE_DEPTH_DIR)/depth_%/bench: $(wildcard $(STAGE_DEPTH_MODELS)) $(STAGE_DEPT
 	  echo "STAGE DEPTH FAIL: testbench at STAGE_DEPTH $* not built, see $(STAGE_DEPTH_DIR)/depth_$*/build.log"; exit 1; }
 
 # ---------------------------------------------------------------
-# Burst and drain runs
+# Burst, drain and RS-Ack hold runs
 # ---------------------------------------------------------------
 
 stage-depth: $(STAGE_DEPTH_SIMS)
