@@ -64,7 +64,8 @@
       "+test=regs",
       "+test=lcas_start",
       "+test=removal",
-      "+test=burst"
+      "+test=burst",
+      "+test=rs_ack_hold"
     ]
   },
   "spec": "doc/specification.rst",
