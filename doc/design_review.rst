@@ -1037,13 +1037,15 @@ fault of the text alone, and the findings are listed below.
 ==========================
 
 Directed tests at the ports of release 1.3 found the faults F1 to F8
-below in the RTL, the testbench and the constraints. Each RTL fault has
-a testbench run that fails on release 1.3's RTL and passes on the
-mended RTL, and the mends are laid out as a new run from the RTL. Run
-29, a trial, grew the outline, and run 30, the first layout in the
-freeze's outline, found F9 in the port step of the clock tree. Run 31,
-at commit ae8b516, is the candidate layout. Severity is as in section
-1, and the findings are listed below.
+below in the RTL, the testbench and the constraints. F9 is a fault of
+the clock tree's port step that the first layout of the mends in the
+freeze's outline showed, F10 a further cause of idle cycles in a burst
+that a drain test found, and F11 an RS-Ack that could toggle twice
+within a multiframe. F12 is a fault of the ECO stage that release
+1.4's layout showed. Each RTL fault has a testbench run that fails on
+the RTL before its mend and passes after it, and release 1.4 lays the
+mends out as a new run from the RTL (run 34). Severity is as in
+section 1, and the findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1066,7 +1068,7 @@ at commit ae8b516, is the candidate layout. Severity is as in section
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on this RTL; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; run 34, the layout of release 1.4, is not signed off (F9, F12)
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1078,7 +1080,7 @@ at commit ae8b516, is the candidate layout. Severity is as in section
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on this RTL; the member protocol model finds no error (120,511 states); run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
+     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); run 34, the layout of release 1.4, is not signed off (F9, F12)
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1088,7 +1090,7 @@ at commit ae8b516, is the candidate layout. Severity is as in section
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on this RTL; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; run 34, the layout of release 1.4, is not signed off (F9, F12)
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1098,7 +1100,7 @@ at commit ae8b516, is the candidate layout. Severity is as in section
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on this RTL, at seed 1 only; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
+     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; run 34, the layout of release 1.4, is not signed off (F9, F12)
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1108,7 +1110,7 @@ at commit ae8b516, is the candidate layout. Severity is as in section
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on this RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 31, the candidate layout, was ended before its sign-off because its port registers of clk lie up to 0.549 ns from the mean (F9)
+     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 34, the layout of release 1.4, is not signed off (F9, F12)
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1135,7 +1137,7 @@ at commit ae8b516, is the candidate layout. Severity is as in section
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - open for the layout. With the new constraint the shift hold repair inserted 7 buffers on 6 endpoints in run 29 and 1 buffer on 1 endpoint in run 30, and found no endpoint under its 0.1 ns margin in run 31, the candidate layout, which was ended before its sign-off (F9)
+     - open for the layout. With the new constraint the shift hold repair of the tree stage inserted 7 buffers on 6 endpoints in run 29, 1 in run 30, none in run 31, 4 in run 32 and none in run 34; run 32, the layout before the RS-Ack hold, passed sign-off's shift mode (hold +0.075 ns at the fast corner) and the hand-off check; run 34, the layout of release 1.4, is not signed off (F9, F12)
    * - F9
      - S
      - Release 1.4 in the freeze's outline (run 30): the register file's
@@ -1160,4 +1162,50 @@ at commit ae8b516, is the candidate layout. Severity is as in section
        one left 326, and its database reads 0.327 ns at the slow corner.
      - sign-off clocks (port skew at slow, typical and fast), the port
        step's pass lines, own clock report
-     - open until a signed run. Run 31, the candidate at commit ae8b516, repeated the changed step's passes exactly, and its ECO database with the ECO's extraction reads 0.549 / 0.295 ns at the slow and fast corners, 28 registers over 0.5 ns at the slow corner (own clock report), so routing widened the tree stage's 0.327 ns by about 0.22 ns and the step needs more room; run 31 was ended before its sign-off
+     - open. Run 32 held the port registers of clk within 0.445 ns of the mean at the slow corner on its ECO database (own clock report) and passed sign-off's clocks check (0.424 ns). Run 34, with the 78 registers of the RS-Ack hold, left 5 beyond 0.30 ns at its tree stage, but its ECO database reads 0.686 ns at the slow corner, 21 registers over 0.5 ns, because the clock's mean came 0.41 ns earlier through routing and the latest port registers did not. The 21 are u_mbist.done and u_mbist.fail, behind the BIST block gate that found no earlier net in any pass, and u_regs.read_word[416] to [434]; sign-off's clocks check read 0.653 ns at the slow corner and also found a clock slew of 718 ps at typical on three pins of bank 2's branch, not traced; the step does not yet hold the window through routing
+   * - F10
+     - M
+     - Group of six draining a backlog at STAGE_DEPTH 2: the scheduler
+       cleared the availability of every group in the cycle after each
+       result update of the alignment unit, once a sweep. Once a frame
+       pair's start had used up the staging's slack, a grant that fell
+       in that cycle came one cycle late, and out_valid was low for one
+       cycle with out_ready high, which no pause of section 6.1 of the
+       Specification allows.
+     - The availability compares take the lowest position that is in
+       force in the next cycle, the input of the alignment unit's result
+       register, so a grant is judged against the read limit of its own
+       cycle and no cycle is lost.
+     - +test=drain in make stage-depth (STAGE_DEPTH 1, 2 and 4)
+     - open for the layout. +test=drain fails on the RTL before the mend at; run 34, the layout of release 1.4, is not signed off (F9, F12)
+       STAGE_DEPTH 2 (3 of 6022 rounds after idle cycles that no pause
+       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL
+   * - F11
+     - S
+     - LCAS group 1 with timeslot 9 (NORM) 0.76 ms behind timeslots 3
+       (EOS) and 4 (IDLE). After the add of timeslot 4, lcas_rs_ack[1]
+       toggled as the change applied, just after timeslot 9's packet.
+       Timeslot 9 then lost lock, left the freshness, and the next
+       evaluation followed the other members' next packets, about 1.24
+       ms after the first toggle, for the change of X. A source that
+       samples RS-Ack once a multiframe can miss both toggles.
+     - A toggle starts a hold of 206,081 to 206,144 cycles, at least a
+       multiframe at 103 MHz, and the group is not evaluated before it
+       ends. A change that applies during the hold is acknowledged by the
+       first evaluation after it (Specification, section 4.5).
+     - +test=rs_ack_hold, and a check in every testbench run that two
+       toggles of a group lie at least a multiframe apart
+     - open for the layout. +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; run 34, the layout of release 1.4, is not signed off (F9, F12)
+   * - F12
+     - M
+     - Release 1.4's layout (run 34): the ECO stage's second repair round
+       left setup +0.004 ns, but the reroute of that round, two antenna
+       rounds (123 diodes) and the reroutes of the electrical checks
+       changed the repaired wires, and no setup repair follows them, so
+       the stage ended at -0.008 ns on one endpoint at the slow corner
+       (its own extraction).
+     - None yet. A setup repair on the extraction after the last reroute
+       of the stage, with its own reroute and antenna check, is the next
+       change.
+     - sign-off slack, the ECO stage's last line
+     - open

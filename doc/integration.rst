@@ -15,23 +15,13 @@ integrated alone, with its own clocks, resets, AHB slave port and test
 pins.
 
 Figures below that come from the implementation are those of run 23,
-the run of release 1.2 (the whole build by make signoff from a clean
-clone of commit 84fa804, and the sign-off runs on its ECO views at
-commit 038e4e0, which adds recorded figures, reports and documents
-only), unless they name run 28. Run 28 is the run of release 1.3, make
-signoff from a clean clone of commit 3d792b8: release 1.2's signed
-database with one functional ECO of the LCAS sink (section 13 of the
-Specification), 18 cells added, none moved, and 49 nets rerouted. The
-ECO changes no port, pin, region, budget or clock tree. Its sign-off
-gave figures within 0.3 ps of release 1.2's, so the figures of run 23
-below hold for release 1.3 too. Release 1.3's configuration is signed
-off (SIGNOFF PASS in run 28), its run under the release bars has no
-verdict yet, and the hand-off views are release 1.3's. The RTL of the
-present revision (release 1.4) mends five faults of release 1.3 at the
-ports (section 7 of the vcat_ddc Design Review) and is not yet signed
-off. Its candidate layout, run 31, is in release 1.3's outline and was
-not signed, because its port registers of clk lie up to 0.549 ns from
-the clock's mean.
+the run of release 1.2, unless they name run 28, the run of release
+1.3. Release 1.3 is release 1.2's signed database with one functional
+ECO of the LCAS sink (section 13 of the Specification), which changes
+no port, pin, region, budget or clock tree, so the figures of run 23
+hold for it too. The signed hand-off views are release 1.3's, built by
+make at commit 7766321. The RTL of this revision is release 1.4, whose
+layout is not signed off (section 10.4 of the Specification).
 
 2 Clocks
 ========
@@ -172,9 +162,12 @@ of section 2.
 =============
 
 lcas_mst and lcas_rs_ack go to the source-side block, which carries them
-to the far-end source in the reverse direction. RS-Ack of a group changes
-at most once a multiframe, so each value holds for at least a
-multiframe, as section 4.5 of the Specification gives. The source-side
+to the far-end source in the reverse direction. In release 1.4 each
+value of a group's RS-Ack holds for at least 206,081 cycles of clk, a
+multiframe (2.0 ms) at 103 MHz, as section 4.5 of the Specification
+gives. Release 1.3 can toggle RS-Ack twice within a multiframe when the
+member whose packets come last leaves the freshness (finding F11 of the
+vcat_ddc Design Review). The source-side
 block must carry the current MST and RS-Ack of every group back in every
 multiframe, so that no toggle is lost. The far-end source must not start
 a remove while an RS-Ack of the group is outstanding. The member

@@ -1173,37 +1173,31 @@ Full load rises by 1.38 mW, of which 0.86 mW is flip-flop clock-pin
 power and 0.28 mW the clock gates and their nets, because every member
 and group is in use there and the added gates pass every edge.
 
-Release 1.0 was the layout of run 15 (commit 2a6970d), signed with the
-configuration of commit 36b47c6, and was not signed off. Release 1.1 is
-the layout of run 19, ``make signoff`` from a clean checkout of commit
-1381ab5 with this RTL, signed with the configuration of commit 870de4a,
-which adds recorded figures only. It is signed off: ``make signoff``
-and the release run of ``signoff`` at that commit ended SIGNOFF PASS on
-run 19's views. Release 1.2 is the layout of run 23, ``make signoff``
-from a clean checkout of commit 84fa804 with the same RTL and the clock
-distribution of section 11.1, signed with the configuration of commit
-038e4e0, which adds recorded figures, reports and documents only. It is
-signed off: ``make signoff`` and the release run of ``signoff`` at that
-commit ended SIGNOFF PASS on run 23's views. Release 1.3 is the layout
-of run 28, ``make signoff`` from a clean checkout of commit 3d792b8:
-release 1.2's database rebuilt and edited by the functional ECO of
-section 13, with the RTL change of sections 4.5 and 8.2 as a patch. It
-is signed off with its configuration: the sign-off run of ``make
-signoff`` ended SIGNOFF PASS on run 28's views. The release run of
-``signoff`` on them has no verdict yet. Release 1.4 carries release 1.3's
-change in the RTL itself and mends five faults found by directed tests
-at the ports, in the LCAS start, RS-Ack, MST, groups without LCAS and
-the bank port (sections 4.5, 5.3, 5.5 and 6.1), with 25 more flip-flops.
-It is laid out as a new run from the RTL, in the outline of the table
-above, which the floorplan stage keeps fixed since the RTL grew by about
-400 cells. It is not yet signed off. Its candidate is the layout of run
-31, ``make signoff`` at commit ae8b516 from the clock tree on, on the
-synthesis and placement of run 30, which was not signed because its
-port registers of clk lie up to 0.549 ns from the clock's mean (section
-11.1), and the release will be the layout of ``make signoff`` from a
-clean checkout. The routed layouts of
-releases 1.1 and 1.2 give the figures below; the ECO adds 18 cells to
-release 1.2's and leaves these figures within their last digit.
+Each release is the layout of one run, built by ``make signoff`` from a
+clean checkout of the commit given below.
+
+======= ===== ========= ==================================================
+Release Run   Commit    Layout and sign-off
+======= ===== ========= ==================================================
+1.0     15    2a6970d   not signed off, superseded by release 1.1
+1.1     19    1381ab5   signed off with the configuration of 870de4a
+1.2     23    84fa804   signed off with the configuration of 038e4e0
+1.3     28    3d792b8   release 1.2's database with the functional ECO of
+                        section 13, signed off with its configuration (its
+                        run under the release bars gave no verdict)
+1.4     34    04849a8   not signed off: setup -0.008 ns and port skew
+                        0.653 ns at the slow corner, clock slew 718 ps
+                        at typical
+======= ===== ========= ==================================================
+
+Release 1.4 carries release 1.3's change in the RTL itself and mends
+faults found by directed tests at the ports, in the LCAS start, RS-Ack,
+MST, groups without LCAS, the bank port and the scheduler's grant
+(sections 4.5, 5.3, 5.5 and 6.1), with 103 more flip-flops. It is laid
+out as a new run from the RTL in the outline of the table above, which
+the floorplan stage keeps fixed. The routed layouts of the signed
+releases give the figures below. The ECO of release 1.3 adds 18 cells
+to release 1.2's layout and leaves its figures within their last digit.
 
 =========================================== ============== ==============
 Figure                                      Run 19 (1.1)   Run 23 (1.2)
@@ -1343,7 +1337,10 @@ release run of release 1.2, reads 4.832 ns at the slow corner and
 extraction (own clock report), within the budget. Its branch means run
 from 4.223 ns (bank 10) to 5.498 ns (bank 6) at the slow corner and from
 1.687 ns to 2.160 ns at the fast corner, and its registers from 3.924
-to 6.319 ns and from 1.568 to 2.455 ns.
+to 6.319 ns and from 1.568 to 2.455 ns. Run 34, the layout of release
+1.4, reads 5.339 ns at the slow corner and 2.107 ns at the fast corner
+on the same report, over the budget by 0.339 ns. Its shared gate's
+branch reads 5.853 ns at the slow corner.
 
 The clocks check of sign-off holds every register on a port path within
 0.5 ns of the clock's mean arrival at each corner, and every port budget
@@ -1368,13 +1365,18 @@ comes within 0.25 ns of the target the latest one before it feeds the
 tap through buf_2 of 0.12 ns each. A tap is sought within three times
 the reach of 300 um. A clock pin that finds none there, such as the bus
 FIFO's read-side gate in the south-west corner of the die, takes a
-padded tap up to six times the reach away. On the step's database built
-from run 30's delay strings, which run 31 repeats byte for byte, the
-port registers lie within 0.327 ns of the clock's mean at the slow
-corner and 0.224 ns at the fast corner with placement parasitics, and
-within 0.549 ns and 0.295 ns on run 31's ECO database with its
-extraction (own clock report), against the 0.5 ns of sign-off's clocks
-check, which the slow corner misses.
+padded tap up to six times the reach away.
+
+Routing moves port registers against the placement estimate, by -0.20
+to +0.27 ns in run 31, where the largest moves were those of registers
+three buffer levels below a fine-grain gate fed by a leaf buffer with a
+long input wire, so the window at the tree stage is kept well inside the
+clocks check's 0.5 ns. In run 34 the tree stage left 5 port registers
+of clk beyond 0.30 ns, and its ECO database reads up to 0.686 ns from
+the mean at the slow corner, 21 registers over 0.5 ns (own clock
+report), while the clock's mean came 0.41 ns earlier than at the tree
+stage and the latest port registers did not. The step does not yet
+hold the window through routing.
 
 The enable flip-flops of the root gates are ungated registers, clocked
 at the common latency, well after the gates' clock inputs, which sit
