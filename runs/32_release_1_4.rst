@@ -177,9 +177,9 @@ draw. The register is loaded from ``ts_active`` of the swept timeslot on
 every clock edge after reset, before any timeslot can be provisioned, so
 no port sees its reset value.
 
-The record group wrote its 23 figures to ``runs/signoff.csv``. The
-file was written again by run 34's sign-off, which holds the release's
-figures. The exit status of ``make signoff`` was not kept in its log,
+The record group wrote its 23 figures to ``runs/signoff.csv`` in the
+run's clone, which was not kept, so that file is not in the
+repository. The exit status of ``make signoff`` was not kept in its log,
 which shows no failed check.
 
 5. Not checked

@@ -35,6 +35,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 31    (12)    ECO          +0.133    0          +0.033   0          0     49,586      --
 32    1d19dcf ECO          +0.190    0          +0.074   0          0     49,871      --
 33    (13)    ECO          -0.413    -0.815     +0.037   --         --    49,586      --
+34    (14)    ECO          -0.008    -0.008     +0.008   0          0     50,485      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -103,6 +104,10 @@ run 31's final database, one repair round, no check or antenna round, 4
 threads (``33_eco_port_trials.rst``). Its figures are the stage's own
 after that round's reroute, so its setup is not a stage result. Commit
 37b7ea0 reverts the step.
+
+(14) ``make signoff`` from a clean clone of 04849a8, fast-forwarded to
+3c00e5f during detailed routing (testbench, bench list and documents
+only, no input of the flow). Its figures are the ECO stage's own.
 
 Run 30 is the same RTL as run 29 in the freeze's outline, ``make
 signoff`` in a clean clone of 3a18972 at 12 threads, stopped in
@@ -220,3 +225,6 @@ Records:
 * ``33_eco_port_trials.rst``: port registers of clk moved on the
   extraction in the ECO stage, tried twice on run 31's final database
   and not taken into the flow.
+* ``34_release_1_4.rst``: release 1.4, ``make signoff`` from a clean
+  checkout of 04849a8, with the own scripts and hand-off checks
+  (picture ``34_route.png``).

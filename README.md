@@ -10,55 +10,51 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of release 1.2 (run 23)](runs/22_route.png)
+![Routed layout of release 1.4, not signed off (run 34)](runs/34_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
-release 1.2 before fill, drawn from run 22's database, which equals run
-23's. Release 1.3 adds 18 cells to it (`runs/26_eco_cells.png`). The root
-clock gates and their enable logic sit in the centre band.
+release 1.4 after the ECO, fill left out (`make picture
+PICTURE_STAGE=7_eco` on run 34's database). The root clock gates and
+their enable logic sit in the centre band.
 
-**Status: release 1.3 is the signed release, and the RTL of this revision
-is not yet signed off.** Release 1.3 (run 28, commit 3d792b8) is signed
-with its configuration (its run under the release bars gave no
-verdict), and its views are built at commit 7766321 (see below). The
-RTL here is release 1.4. Its first layout, run 29, is a trial: it was
-sized from the cell area, so its outline grew to a die of 8,092,759
-um2, outside the goal of 8,066,000 to 8,066,500 um2 that keeps the
-block's footprint, and it cannot be signed (`runs/29_release_1_4.rst`).
-The floorplan stage now keeps the freeze's outline. Run 30, the first
-layout in it, is a trial too: it was stopped in detailed routing
-because its clock tree left the port registers of clk outside the
-window of sign-off's clocks check, and commit ae8b516 mends the port
-step of the tree stage (`runs/30_release_1_4.rst`). Run 31 is the
-candidate, `make signoff` at commit ae8b516 from the clock tree on, on
-run 30's synthesis and placement (`runs/31_release_1_4.rst`).
-Its ECO stage met setup +0.133 ns and hold +0.112 / +0.033 ns at its
-own extraction, with no routing or antenna violation, and its mean clk
-insertion delay is 4.655 ns at the slow corner. Its port registers of
-clk, however, lie up to 0.549 ns from the clock's mean at the slow
-corner (own clock report on the ECO database), over the 0.5 ns of
-sign-off's clocks check, so it was ended before its sign-off. The next
-step is a port step that keeps room for routing, and then the run of
-the release itself, `make signoff` from a clean checkout of this
-revision, about 3.5 h to the ECO views at 12 threads and then the
-sign-off run. Release 1.4 is signed off once that run ends SIGNOFF PASS
-with every own script passed.
+**Status: release 1.3 is the signed release, and release 1.4, the RTL
+of this revision, is not signed off.** Release 1.3 (run 28, commit
+3d792b8) is signed with its configuration, and its views are built at
+commit 7766321 (see below). Release 1.4's layout is run 34, `make
+signoff` from a clean clone of commit 04849a8 in the freeze's outline
+(`runs/34_release_1_4.rst`). It routes with no overflow and no routing
+violation, but the ECO stage ended at setup -0.008 ns on one endpoint
+(review finding F12), routing left the port registers of clk up to
+0.686 ns from the clock's mean at the slow corner, 21 of them over the
+0.5 ns of sign-off's clocks check (own clock report, F9), and its mean
+clk insertion delay of 5.339 ns misses the 5.0 ns budget of section
+11.1 of the specification. Its sign-off run failed the slack and clocks groups, the latter
+also on a clock slew of 718 ps at three pins of bank 2's branch, and
+each miss stands in `signoff/pending`; the own scripts passed. Run 32, the same flow
+on the RTL before the RS-Ack hold (commit 1d19dcf), ended SIGNOFF PASS
+with every own script and hand-off check, with a mean insertion delay
+of 5.217 ns (`runs/32_release_1_4.rst`). The next steps are a port step
+that holds the window through routing, a setup repair after the ECO
+stage's last reroute, and a new release run.
 
 Release 1.4 is laid out as a new run from the RTL, in the outline fixed
-at the freeze, so it keeps the block's footprint. It mends five faults
-that directed tests at the ports found in release 1.3 (section 7 of
+at the freeze, so it keeps the block's footprint (die 3464.16 x 2328.48
+um). It mends seven faults of release 1.3 (section 7 of
 `doc/design_review.rst`). An LCAS group no longer starts to read before
 a locked, writing member has its first good packet, RS-Ack acknowledges
-a renumbering and a change in the number of sending members, a joining
-member's MST stays FAIL until its delay has been checked, a group
-without LCAS stops in the cycle in which a member loses lock, and a read
-goes ahead of a bank write so that backlogged rounds leave back to back.
-The mends add 25 flip-flops, and the RTL also carries release 1.3's
-change to group_complete. The shift constraints now count scan_in[0]
-from clk_bus, as the func constraints do. Each mend has a testbench run
-that fails on release 1.3's RTL (+test=lcas_start, +test=removal and
-+test=burst, with `make stage-depth` for STAGE_DEPTH 1 and 4).
+a renumbering and a change in the number of sending members and holds
+each value for at least a multiframe, a joining member's MST stays FAIL
+until its delay has been checked, a group without LCAS stops in the
+cycle in which a member loses lock, a read goes ahead of a bank write,
+and a grant is judged against the read limit of its own cycle, so that
+backlogged rounds leave back to back. The mends add 103 flip-flops, and
+the RTL also carries release 1.3's change to group_complete. The shift
+constraints count scan_in[0] from clk_bus, as the func constraints do.
+Each mend has a testbench run that fails on the RTL before it
+(+test=lcas_start, +test=removal, +test=burst, +test=drain and
++test=rs_ack_hold, the last three also in `make stage-depth` at
+STAGE_DEPTH 1, 2 and 4).
 
 Earlier releases stay buildable from their commits. Release 1.3 (run
 28) is release 1.2's database with a functional ECO; its stage
@@ -83,9 +79,8 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
 run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4 is
-not in the table, since it is not yet signed off. Its trial layouts,
-runs 29 and 30, and its candidate, run 31, give their figures in their
-records.
+not in the table, since it is not signed off. Its layout, run 34, gives
+its figures in its record (`runs/34_release_1_4.rst`).
 
 | Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
 |---|---|---|---|---|
@@ -145,21 +140,28 @@ The following are not caught by any check of the project:
   open in `doc/design_review.rst`, each with its reason.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* Four mutants of the RTL's draw survive (sign-off's mutant group on the
-  testbench of this revision, 28 of 30 and 18 of 20 caught, against bars
-  of 26 and 14). 2 holds bank 4's chip select on with neither read nor
-  write, which no port shows; `make unprovisioned-selects` catches it in
-  its quarter run, but sign-off's bench has no chip-select watch. 12
+* Seven mutants of the RTL's draw survive (sign-off's mutant group on
+  the testbench of this revision, 26 of 30 and 17 of 20 caught, against
+  bars of 85% and 70%). 2 holds bank 4's chip select on with neither
+  read nor write, which no port shows; `make unprovisioned-selects`
+  catches it in its quarter run, but sign-off's bench has no chip-select
+  watch. 3 leaves the alignment unit's visit_active without reset; it is
+  loaded from the swept timeslot's provisioning on every edge after
+  reset, before any timeslot can be provisioned, so no port sees it. 12
   leaves the write-side reset synchronizer's first stage without reset,
   so after the first reset the bus side's release passes one stage only
   and comes a clk_bus cycle early. The specification gives no latency
   from the release to the first bus_c1 taken, so no port check can tell,
-  and the lost stage matters only for metastability. 105 holds a group
-  power enable high, which changes no port. 106 drops the second cycle
-  of group 1's pause after a provisioning change. The spacing of a
-  group's rounds in a drain also follows the alignment sweep and the
-  staging, and identical drains of group 1 already differ by a cycle or
-  two, so the missing cycle is not seen at the output.
+  and the lost stage matters only for metastability. 18 changes the
+  length of the RS-Ack hold by some ticks and 98 lets group 4 toggle
+  RS-Ack at an evaluation with no change; the RS-Ack hold run only
+  bounds its second toggle between a multiframe and 4.5 ms after the
+  first, and no run evaluates an LCAS group 4 twice.
+  107 holds a group power enable high, which changes no port. 108 drops
+  the second cycle of group 1's pause after a provisioning change. The
+  spacing of a group's rounds in a drain also follows the alignment
+  sweep and the staging, and identical drains of group 1 already differ
+  by a cycle or two, so the missing cycle is not seen at the output.
 * The bank lets a read pass a write completed in its cycle. No read of
   that word can come so early, because the written position reaches the
   read limit five edges later, but the argument rests on the pipeline
@@ -172,6 +174,24 @@ The following are not caught by any check of the project:
 * The loss-of-lock case of the removal run hit the fault of review
   finding F4 at seed 1, the seed that sign-off runs, in group 2 only, and
   in 3 of 6 seeds of an earlier form of the case.
+* The drain run (`make stage-depth`) runs seed 1 only. On the RTL
+  before the fix of review finding F10 it failed in 3 of its 20 drains,
+  each on the third or fourth round after out_ready rose, not three
+  rounds after a change boundary as in the finding's case. Its excuse
+  window after a control packet (43 + 6 x STAGE_DEPTH cycles after the
+  H4) comes from the RTL's pipeline, not from the specification, and two
+  runs met their bound exactly (18 idle cycles at STAGE_DEPTH 2, 24 at
+  STAGE_DEPTH 1). Its 20 cycles at a change boundary are loose against
+  the 1 cycle seen, and no run showed an idle cycle at a plain frame
+  pair start, so that 2-cycle excuse is untried. It is not in the
+  sign-off bench, whose runs must stay under 40 s together.
+* The RS-Ack hold run (+test=rs_ack_hold) skips the 2,920 words of
+  group 1 between timeslot 9's loss of lock and the source's DNU
+  boundary, since the data checker cannot model the rounds of a failed
+  member. Sign-off and `make stage-depth` run seed 1 only, and seeds 2
+  to 5 passed in separate runs on 04849a8's RTL.
+  The hold check of every run samples at the falling edge of clk, so it
+  resolves one clk period against a margin of about 0.65 us at 103 MHz.
 * The netlist holds 192 logic cells whose outputs nothing reads (on
   u_xbar_out.channel_a and channel_b, kept by a keep attribute) and 28
   clock buffers that the clock tree passes left without a load; they
@@ -198,10 +218,10 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the formal proof of the core reset
 synchronizer (`make formal`), `signoff run signoff/vcat_ddc.toml
---only lock,design,bench,coverage,mutants`, the burst test at STAGE_DEPTH
-1, 2 and 4 (`make stage-depth`, a Verilator build of the testbench with
-the dut's STAGE_DEPTH set by a define, since the sign-off bench may not
-override a parameter), the chip-select script, the flow through
+--only lock,design,bench,coverage,mutants`, the burst, drain and RS-Ack
+hold runs at STAGE_DEPTH 1, 2 and 4 (`make stage-depth`, a Verilator build of the
+testbench with the dut's STAGE_DEPTH set by a define, since the sign-off
+bench may not override a parameter), the chip-select script, the flow through
 placement with its checks (unconstrained endpoints, constraints that
 match nothing, macro legality, supply connections, and the floorplan and
 scan targets, an empty or missing scan chain included), and `signoff
