@@ -140,8 +140,8 @@ The following are not caught by any check of the project:
   open in `doc/design_review.rst`, each with its reason.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
-* Seven mutants of the RTL's draw survive (sign-off's mutant group on
-  the testbench of this revision, 26 of 30 and 17 of 20 caught, against
+* Five mutants of the RTL's draw survive (sign-off's mutant group on
+  the testbench of this revision, 27 of 30 and 18 of 20 caught, against
   bars of 85% and 70%). 2 holds bank 4's chip select on with neither
   read nor write, which no port shows; `make unprovisioned-selects`
   catches it in its quarter run, but sign-off's bench has no chip-select
@@ -152,16 +152,17 @@ The following are not caught by any check of the project:
   so after the first reset the bus side's release passes one stage only
   and comes a clk_bus cycle early. The specification gives no latency
   from the release to the first bus_c1 taken, so no port check can tell,
-  and the lost stage matters only for metastability. 18 changes the
-  length of the RS-Ack hold by some ticks and 98 lets group 4 toggle
-  RS-Ack at an evaluation with no change; the RS-Ack hold run only
-  bounds its second toggle between a multiframe and 4.5 ms after the
-  first, and no run evaluates an LCAS group 4 twice.
-  107 holds a group power enable high, which changes no port. 108 drops
-  the second cycle of group 1's pause after a provisioning change. The
-  spacing of a group's rounds in a drain also follows the alignment
-  sweep and the staging, and identical drains of group 1 already differ
-  by a cycle or two, so the missing cycle is not seen at the output.
+  and the lost stage matters only for metastability. 107 holds a group
+  power enable high, which changes no port. 108 drops the second cycle
+  of group 1's pause after a provisioning change. The spacing of a
+  group's rounds in a drain also follows the alignment sweep and the
+  staging, and identical drains of group 1 already differ by a cycle or
+  two, so the missing cycle is not seen at the output.
+* The RS-Ack hold run checks the hold counters of groups 1 and 3 and a
+  steady group 4 only; the counters of groups 0, 2 and 5 are not
+  exercised, and its premise checks rest on seed 1's frame timing. The
+  twelve sign-off runs took 185 s together on a loaded machine, against
+  the 40 s that sign-off notes for them.
 * The bank lets a read pass a write completed in its cycle. No read of
   that word can come so early, because the written position reaches the
   read limit five edges later, but the argument rests on the pipeline
