@@ -155,11 +155,15 @@ the 5.0 ns of section 11.1 of the Specification by 0.339 ns (run 32:
 ===========================
 
 ``make signoff`` ran the sign-off command with ``--record`` on the ECO
-views from about 20:08, with the own scripts beside it. The groups that
-had reported by 21:38 read as below. Every other group passed, among
-them bench (16 of 16), equivalence, crossings, placement, grid, DRC,
-LVS, parasitics, electrical, corners, power, macros, antenna,
-exceptions, SDC, constrained and IR.
+views from about 20:08, with the own scripts beside it, and ended:
+
+::
+
+   SIGNOFF FAIL vcat_ddc (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other group passed, among them bench (16 of 16), gatesim (24 of
+24), mutants, equivalence, crossings, DRC, LVS, routing, electrical,
+power and IR. The two failed groups read:
 
 ::
 
@@ -197,9 +201,10 @@ Power ratios                    idle 8.76%, quarter load 41.24%
 Unprovisioned selects           idle 0, quarter 0
 =============================== ==========================================
 
-The groups gatesim, rtl, routing and mutants, the record group and the
-hand-off checks had not reported when this record was written, and
-``runs/signoff.csv`` was not renewed from this run.
+The hand-off timing check (every figure equal to sign-off's) and the
+parasitics check passed. The record group wrote 23 figures to
+``runs/signoff.csv`` in the run's clone. They are not taken into the
+repository, since the layout is not signed off.
 
 5. Not checked
 ==============

@@ -29,9 +29,11 @@ violation, but the ECO stage ended at setup -0.008 ns on one endpoint
 0.686 ns from the clock's mean at the slow corner, 21 of them over the
 0.5 ns of sign-off's clocks check (own clock report, F9), and its mean
 clk insertion delay of 5.339 ns misses the 5.0 ns budget of section
-11.1 of the specification. Its sign-off run failed the slack and clocks groups, the latter
-also on a clock slew of 718 ps at three pins of bank 2's branch, and
-each miss stands in `signoff/pending`; the own scripts passed. Run 32, the same flow
+11.1 of the specification. Its sign-off run ended SIGNOFF FAIL on the
+slack and clocks groups alone, the latter also on a clock slew of 718
+ps at three pins of bank 2's branch, and each miss stands in
+`signoff/pending`. Every other group, the own scripts and the hand-off
+checks passed. Run 32, the same flow
 on the RTL before the RS-Ack hold (commit 1d19dcf), ended SIGNOFF PASS
 with every own script and hand-off check, with a mean insertion delay
 of 5.217 ns (`runs/32_release_1_4.rst`). The next steps are a port step
