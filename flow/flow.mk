@@ -74,12 +74,12 @@ place: $(FLOW_RESULTS)/3_2_detail_place.odb
 # ---------------------------------------------------------------
 
 # The tree, the passes over its delay strings and leaf buffers, the three
-# passes over the port registers' clock pins and the repair run in
-# sessions of their own, since the timer does not follow every edit that
-# a stage makes in the database
+# passes over the port registers' clock pins, the macro clocks' taps on
+# the finished tree and the repair run in sessions of their own, since the
+# timer does not follow every edit that a stage makes in the database
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/cts.tcl flow/scripts/cts_delay.tcl \
-                             flow/scripts/cts_ports.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_cells.tcl \
-                             $(STAGE_COMMON)
+                             flow/scripts/cts_ports.tcl flow/scripts/cts_macro.tcl flow/scripts/cts_repair.tcl \
+                             flow/scripts/clock_cells.tcl $(STAGE_COMMON)
 	$(call stage,4_0_tree,cts)
 	for pass in 1 2 3 check; do \
 	  DELAY_PASS=$$pass $(OPENROAD) -log $(FLOW_LOGS)/4_0_delay_$$pass.log flow/scripts/cts_delay.tcl || exit 1; \
@@ -87,6 +87,7 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_2_detail_place.odb flow/scripts/c
 	for pass in 1 2 3; do \
 	  PORT_PASS=$$pass PORT_PASSES=3 $(OPENROAD) -log $(FLOW_LOGS)/4_0_ports_$$pass.log flow/scripts/cts_ports.tcl || exit 1; \
 	done
+	$(OPENROAD) -log $(FLOW_LOGS)/4_0_macro.log flow/scripts/cts_macro.tcl
 	$(call stage,4_1_cts,cts_repair)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/scripts/shift_hold.tcl flow/scripts/report_cts.tcl \

@@ -230,12 +230,15 @@ puts "Clock gate drivers: $repeaters buffers"
 # from their buffer where the sinks are sparse, which gave up to 487 ps of
 # clock slew at the slow corner in run 07. The loads of a leaf net that
 # reach beyond CLOCK_LEAF_REACH are grouped by place, and every group out
-# of reach gets a buffer of its own at its centre.
+# of reach gets a buffer of its own at its centre. The buffers that the
+# builder's net repair adds (max_length) drive leaf nets too: one of them
+# left two registers of bank 2 on 1.7 mm of wire in run 34, with 718 ps
+# of clock slew at the typical corner.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set leaf_reach  [dbu $::env(CLOCK_LEAF_REACH)]
 set leaf_nets {}
 foreach driver [$block getInsts] {
-  if {![regexp {^(clkbuf|clkrep|delaybuf|wire)} [$driver getName]]} {
+  if {![regexp {^(clkbuf|clkrep|delaybuf|wire|max_length)} [$driver getName]]} {
     continue
   }
   set net [[$driver findITerm X] getNet]
@@ -254,7 +257,7 @@ foreach {driver net} $leaf_nets {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(clkbuf|clkrep|delaybuf|clkload)} [$inst getName]]} {
+    if {[regexp {^(clkbuf|clkrep|delaybuf|clkload|max_length)} [$inst getName]]} {
       continue
     }
     if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} {

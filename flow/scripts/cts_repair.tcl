@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_cells.tcl]
 
 set ::clock_tree_built 1
-load_stage 4_0_ports
+load_stage 4_0_macro
 set block [ord::get_db_block]
 
 # The clock cells held in the tree stage stay held until repair is done
