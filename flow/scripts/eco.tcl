@@ -103,6 +103,288 @@ proc instance_state {} {
   return $state
 }
 
+# ---------------------------------------------------------------
+# Port registers' clock pins on extracted arrivals
+# ---------------------------------------------------------------
+
+# The clocks check holds every port register within 0.5 ns of the mean
+# clock arrival over all registers of the clock. The tree stage balances
+# them to PORT_SKEW_LIMIT on the placement estimate, whose error at a
+# single register reaches 0.4 ns either way: on run 34's ECO database the
+# estimate put each register's arrival 0.435 ns late on average with a
+# spread of 0.12 ns, and u_mbist.done, 0.29 ns after the mean at the tree
+# stage, came 0.65 ns after it at sign-off. Each round therefore moves
+# the clock pin of every port register later than ECO_PORT_LIMIT after
+# the mean, on the round's extraction, to an earlier net of its own gated
+# branch within ECO_PORT_REACH, as the tree stage's port step does. The
+# old and new nets of each moved pin are routed again with the round's
+# other changes.
+set ::eco_extra_nets [dict create]
+
+proc branch_nets {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Top of a clock pin's buffered branch: the first net up the tree whose
+# driver is not a buffer or delay cell
+proc branch_top {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Net that a lever drives: a buffer's or a fine-grain gate's output, or
+# none for a register's clock pin
+proc lever_output {lever} {
+  set inst [$lever getInst]
+  foreach name {X GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Registers and gates below a net, through buffers, gates and delay cells
+proc sinks_below {net} {
+  set sinks {}
+  foreach below [branch_nets $net] {
+    foreach iterm [$below getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+# Nets whose arrival a move in the same pass has changed
+set ::eco_stale_nets [dict create]
+
+# Earlier net of the lever's branch within reach, nearest the target
+# arrival at the lever, with a driver of the given masters and a load to
+# spare under the fanout limit of 8, never one below the lever itself.
+# The added delay is about 0.05 ns for the driver's extra load, plus
+# 0.12 ns for a tap buffer, and 0.05 ns per 100 um of wire.
+proc earlier_clock_net {lever target floor reach masters added} {
+  set inst [$lever getInst]
+  lassign [$inst getLocation] x y
+  set current [pin_arrival $lever]
+  set below {}
+  if {[set output [lever_output $lever]] ne ""} {
+    set below [branch_nets $output]
+  }
+  set best ""
+  set best_error 1e9
+  foreach net [branch_nets [branch_top [$lever getNet]]] {
+    if {$net eq [$lever getNet] || $net in $below || [dict exists $::eco_stale_nets $net]
+        || [llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp "^sg13g2_buf_($masters)\$" [[$driver getMaster] getName]]
+        || [regexp {^(clkport|eco_porttap)} [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set estimate [expr {[get_property [get_pins "[$driver getName]/X"] arrival_max_rise] + $added + 0.0005 * [microns $distance]}]
+    set error [expr {abs($estimate - $target)}]
+    if {$estimate < $current - 0.1 && $estimate > $floor && $error < $best_error} {
+      set best $net
+      set best_error $error
+      set ::eco_estimate $estimate
+    }
+  }
+  return $best
+}
+
+proc balance_port_clocks {label {apply 1}} {
+  set block [ord::get_db_block]
+  set limit [expr {double($::env(ECO_PORT_LIMIT))}]
+  set reach [dbu $::env(ECO_PORT_REACH)]
+  set every {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL" || [clock_gate $inst]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {"clk" ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend every $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+  set arrival_of [dict create]
+  foreach register [port_registers clk] {
+    dict set arrival_of $register [pin_arrival [$register findITerm CLK]]
+  }
+
+  # A late register moves its own clock pin, or where every register
+  # below a clock buffer or fine-grain gate above it is a late port
+  # register, that cell's input, which takes them along together. The
+  # highest such cell is tried first, and where it finds no earlier net,
+  # the next one down for each of its registers.
+  set chains [dict create]
+  set late 0
+  set early 0
+  set latest -1e9
+  set earliest 1e9
+  dict for {register arrival} $arrival_of {
+    set latest [expr {max($latest, $arrival - $mean)}]
+    set earliest [expr {min($earliest, $arrival - $mean)}]
+    if {$arrival < $mean - $limit} {
+      incr early
+    }
+    if {$arrival <= $mean + $limit} {
+      continue
+    }
+    incr late
+    set lever [$register findITerm CLK]
+    set chain [list $lever]
+    while {1} {
+      set driver [driver_of [$lever getNet]]
+      if {$driver eq "" || [string match "u_clock_ctrl.*" [$driver getName]]} {
+        break
+      }
+      if {[regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+      } elseif {[clock_gate $driver]} {
+        set input [$driver findITerm CLK]
+      } else {
+        break
+      }
+      set whole 1
+      foreach sink [sinks_below [$lever getNet]] {
+        if {![dict exists $arrival_of $sink] || [dict get $arrival_of $sink] <= $mean + $limit / 2} {
+          set whole 0
+          break
+        }
+      }
+      if {!$whole} {
+        break
+      }
+      set lever $input
+      lappend chain $lever
+    }
+    dict set chains $register $chain
+  }
+
+  set moved 0
+  set tapped 0
+  set ::eco_stale_nets [dict create]
+  set queue [dict create]
+  if {$apply} {
+    dict for {register chain} $chains {
+      dict lappend queue [lindex $chain end] $register
+    }
+  }
+  while {[dict size $queue]} {
+    set lever [lindex [dict keys $queue] 0]
+    set group [dict get $queue $lever]
+    dict unset queue $lever
+    set arrivals [lmap register $group {dict get $arrival_of $register}]
+    set centre  [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    set current [pin_arrival $lever]
+    # The group is centred half the limit after the mean rather than on
+    # it: each move takes that much setup from the paths into the moved
+    # registers, which a trial on run 31 left 0.41 ns short (run 33)
+    set target  [expr {$current - ($centre - $mean - $limit / 2)}]
+    set floor   [expr {$target - $limit}]
+    set name    "[[$lever getInst] getName]/[[$lever getMTerm] getName]"
+    # A cell's input takes no buf_4 leaf net: a tap on one arrived 0.59 ns
+    # after its estimate in the tree stage's port step (run 21)
+    set cell_lever [expr {[lever_output $lever] ne ""}]
+    set net [earlier_clock_net $lever $target $floor $reach [expr {$cell_lever ? "8|16" : "4|8|16"}] 0.05]
+    set tap 0
+    if {$net eq ""} {
+      set net [earlier_clock_net $lever $target $floor [expr {3 * $reach}] {8|16} 0.17]
+      set tap 1
+    }
+    if {$net eq ""} {
+      if {$cell_lever} {
+        puts [format "%s: no earlier net for %s at %.3f ns, %d registers centred at %.3f ns, tried one level down" \
+          $label $name $current [llength $group] $centre]
+        foreach register $group {
+          set chain [dict get $chains $register]
+          dict lappend queue [lindex $chain [expr {[lsearch -exact $chain $lever] - 1}]] $register
+        }
+      } else {
+        puts [format "%s: no earlier net for %s at %.3f ns, mean %.3f ns" $label $name $current $mean]
+      }
+      continue
+    }
+    dict set ::eco_extra_nets [$lever getNet] 1
+    if {$tap} {
+      lassign [[$lever getInst] getLocation] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_porttap_$::eco_port_taps"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "eco_porttap_$::eco_port_taps"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr ::eco_port_taps
+      incr tapped
+      set net $output
+    }
+    if {$cell_lever} {
+      foreach below [branch_nets [lever_output $lever]] {
+        dict set ::eco_stale_nets $below 1
+      }
+    }
+    $lever disconnect
+    $lever connect $net
+    incr moved
+    puts [format "%s: %s from %.3f ns to %s%s, estimate %.3f ns, %d registers centred at %.3f ns" \
+      $label $name $current [$net getName] [expr {$tap ? " (a tap of its own)" : ""}] $::eco_estimate [llength $group] $centre]
+  }
+  if {$tapped} {
+    global_connect
+  }
+  puts [format "%s: clk mean %.3f ns over %d registers; %d port registers from %+.3f to %+.3f ns of the mean, %d later and %d earlier than %.2f ns; %d pins moved, %d on taps of their own" \
+    $label $mean [llength $every] [dict size $arrival_of] $earliest $latest $late $early $limit $moved $tapped]
+  return $moved
+}
+set eco_port_taps 0
+
 # Only new and resized cells may move: the rest are locked while the
 # placement is legalized
 proc legalize_changed {before} {
@@ -151,12 +433,17 @@ proc reroute_changed {before label} {
       }
     }
   }
+  set clock_nets [dict size $::eco_extra_nets]
+  foreach net [dict keys $::eco_extra_nets] {
+    dict set touched $net 1
+  }
+  set ::eco_extra_nets [dict create]
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "$label: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute"
+  puts "$label: $added cells added, $changed resized or moved, $clock_nets clock nets of moved pins, [dict size $touched] nets to reroute"
 
   global_route -end_incremental
   detailed_route {*}$::route_options
@@ -175,6 +462,18 @@ proc repair_route_antennas {} {
   }
 }
 set eco_drive_buffers 0
+
+# Cells and connections changed outside the repair commands leave the
+# estimator's parasitics invalid, and the next repair stops on EST-0104.
+# The estimate is made again and the extraction read over it, as at the
+# start of a round: a moved clock pin's nets keep their extracted values
+# and new nets are estimated.
+proc reload_parasitics {spef_files} {
+  estimate_parasitics -placement
+  foreach spef $spef_files {
+    read_spef_corners $spef
+  }
+}
 
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
@@ -208,6 +507,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [instance_state]
 
   global_route -start_incremental
+  if {[balance_port_clocks "Round $round, port clocks"]} {
+    reload_parasitics $spef_files
+  }
 
   # Legalizing moved new cells up to 266 um from where repair sized them
   # (run 08), so each round repairs and legalizes twice before routing,
@@ -219,7 +521,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_extracted_electrical
+    if {[repair_extracted_electrical]} {
+      reload_parasitics $spef_files
+    }
     report_stage_slack "Round $round, pass $pass, after electrical repair"
 
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
@@ -261,6 +565,52 @@ for {set check 1} {$check <= $::env(ECO_CHECK_ROUNDS)} {incr check} {
   reroute_changed $before "Electrical check $check"
 }
 repair_route_antennas
+
+# ---------------------------------------------------------------
+# Closing checks of the last routing
+# ---------------------------------------------------------------
+
+# The reroutes of the electrical checks and every antenna round after the
+# repair rounds change wires that no timing repair saw afterwards. Run 34
+# left its second round at +0.004 ns of setup and signed -0.008 ns after
+# them. Each closing check reads the last routing's own extraction, at
+# sign-off's scaling, and repairs setup, hold, electrical limits and the
+# port registers' clock pins where they miss, with only the changed nets
+# routed again. The check after the last repair only reports.
+for {set close 1} {1} {incr close} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set close_spef [file join $::env(FLOW_RESULTS) 7_eco_close$close.spef]
+  write_spef $close_spef
+  estimate_parasitics -placement
+  read_spef_corners $close_spef
+  report_stage_slack "Closing check $close"
+  set setup [sta::worst_slack -max -corner slow]
+  set hold  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+  set before [instance_state]
+  global_route -start_incremental
+  if {$close > $::env(ECO_CLOSE_ROUNDS)} {
+    balance_port_clocks "Closing check $close, port clocks" 0
+    global_route -end_incremental
+    puts [format "Closing check %d: setup %.4f ns, hold %.4f ns, no repair left" $close $setup $hold]
+    break
+  }
+  set moved [balance_port_clocks "Closing check $close, port clocks"]
+  set electrical [repair_extracted_electrical]
+  if {$setup >= $::env(ECO_CLOSE_SETUP) && $hold >= $::env(ECO_CLOSE_HOLD) && !$moved && !$electrical} {
+    global_route -end_incremental
+    puts [format "Closing check %d: setup %.4f ns, hold %.4f ns, nothing to repair" $close $setup $hold]
+    break
+  }
+  if {$moved || $electrical} {
+    reload_parasitics [list $close_spef]
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
+  report_stage_slack "Closing check $close, after repair"
+  legalize_changed $before
+  reroute_changed $before "Closing check $close"
+  repair_route_antennas
+}
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
