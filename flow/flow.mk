@@ -302,11 +302,13 @@ export ECO_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 
 # Each round, and each closing check, moves the clock pins of port
 # registers later than ECO_PORT_LIMIT (ns) after the clock's mean arrival
-# to earlier nets within ECO_PORT_REACH (um). Closing checks on the last
+# to earlier nets within ECO_PORT_REACH (um), and delays those earlier
+# than ECO_PORT_EARLY (ns) before it. Closing checks on the last
 # routing repair while setup or hold is under its margin (ns), at most
 # ECO_CLOSE_ROUNDS times. Kept here rather than in the flow configuration,
 # which synthesis reads.
 export ECO_PORT_LIMIT   ?= 0.3
+export ECO_PORT_EARLY   ?= 0.4
 export ECO_PORT_REACH   ?= 400
 export ECO_CLOSE_ROUNDS ?= 2
 export ECO_CLOSE_SETUP  ?= 0.01

@@ -116,9 +116,9 @@ proc instance_state {} {
 # stage, came 0.65 ns after it at sign-off. Each round therefore moves
 # the clock pin of every port register later than ECO_PORT_LIMIT after
 # the mean, on the round's extraction, to an earlier net of its own gated
-# branch within ECO_PORT_REACH, as the tree stage's port step does. The
-# old and new nets of each moved pin are routed again with the round's
-# other changes.
+# branch within ECO_PORT_REACH, as the tree stage's port step does, and
+# delays every one earlier than ECO_PORT_EARLY before it. The old and new
+# nets of each moved pin are routed again with the round's other changes.
 set ::eco_extra_nets [dict create]
 
 proc branch_nets {net} {
@@ -376,14 +376,71 @@ proc balance_port_clocks {label {apply 1}} {
     puts [format "%s: %s from %.3f ns to %s%s, estimate %.3f ns, %d registers centred at %.3f ns" \
       $label $name $current [$net getName] [expr {$tap ? " (a tap of its own)" : ""}] $::eco_estimate [llength $group] $centre]
   }
-  if {$tapped} {
+  # Port registers earlier than ECO_PORT_EARLY before the mean are
+  # delayed towards 0.2 ns before it by a string of buf_2, about 0.12 ns
+  # each at the slow corner, one string for the early registers of each
+  # clock net, as in the tree stage's port step
+  set delayed 0
+  set strings 0
+  if {$apply} {
+    set early_limit [expr {double($::env(ECO_PORT_EARLY))}]
+    set deficits [dict create]
+    dict for {register arrival} $arrival_of {
+      if {$arrival >= $mean - $early_limit} {
+        continue
+      }
+      set clock_pin [$register findITerm CLK]
+      dict lappend deficits [$clock_pin getNet] [list $clock_pin [expr {$mean - 0.2 - $arrival}]]
+    }
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    dict for {net members} $deficits {
+      set deficit [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+      set count [expr {max(1, int(round($deficit / 0.12)))}]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign [[[lindex $member 0] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      dict set ::eco_extra_nets $net 1
+      set input $net
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set name "eco_portdelay_${::eco_port_strings}_$stage"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        set input $output
+      }
+      foreach member $members {
+        set clock_pin [lindex $member 0]
+        $clock_pin disconnect
+        $clock_pin connect $input
+        incr delayed
+      }
+      puts [format "%s: %d early registers of %s behind %d buf_2, %.3f ns short" $label [llength $members] [$net getName] $count $deficit]
+      incr ::eco_port_strings
+      incr strings
+    }
+  }
+  if {$tapped || $strings} {
     global_connect
   }
   puts [format "%s: clk mean %.3f ns over %d registers; %d port registers from %+.3f to %+.3f ns of the mean, %d later and %d earlier than %.2f ns; %d pins moved, %d on taps of their own" \
     $label $mean [llength $every] [dict size $arrival_of] $earliest $latest $late $early $limit $moved $tapped]
-  return $moved
+  if {$strings} {
+    puts [format "%s: %d early registers delayed by %d strings" $label $delayed $strings]
+  }
+  return [expr {$moved + $strings}]
 }
 set eco_port_taps 0
+set eco_port_strings 0
 
 # Only new and resized cells may move: the rest are locked while the
 # placement is legalized
