@@ -674,6 +674,20 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# The port balance names each new net as its buffer. A net named as an
+# instance makes the extraction's node names ambiguous (net:index reads
+# as instance:pin), and reading run 35's second-round extraction dropped
+# 984 nodes of those nets with STA-1652. Every such net is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_out"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 save_stage 7_eco
 
 # ---------------------------------------------------------------
