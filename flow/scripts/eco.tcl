@@ -357,7 +357,7 @@ proc balance_port_clocks {label {apply 1}} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_porttap_$::eco_port_taps"]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "eco_porttap_$::eco_port_taps"]
+      set output [odb::dbNet_create $block "eco_porttap_${::eco_port_taps}_out"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
@@ -412,7 +412,7 @@ proc balance_port_clocks {label {apply 1}} {
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block "${name}_out"]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm X] connect $output
@@ -674,10 +674,12 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# The port balance names each new net as its buffer. A net named as an
-# instance makes the extraction's node names ambiguous (net:index reads
-# as instance:pin), and reading run 35's second-round extraction dropped
-# 984 nodes of those nets with STA-1652. Every such net is renamed.
+# A net named as an instance makes the extraction's node names ambiguous
+# (net:index reads as instance:pin). The port balance of 27b802d named
+# its new nets so, and reading run 35's second-round extraction dropped
+# 984 nodes of them with STA-1652, with setup read at -1.398 ns. Its nets
+# now end in _out, and any net still named as an instance is renamed
+# here before the database is saved.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
