@@ -677,8 +677,7 @@ check_placement -verbose
 # A net named as an instance makes the extraction's node names ambiguous
 # (net:index reads as instance:pin). The port balance of 27b802d named
 # its new nets so, and reading run 35's second-round extraction dropped
-# 984 nodes of them with STA-1652, with setup read at -1.398 ns. Its nets
-# now end in _out, and any net still named as an instance is renamed
+# 984 nodes of them with STA-1652. Its nets now end in _out, and any net still named as an instance is renamed
 # here before the database is saved.
 set renamed 0
 foreach net [$block getNets] {
