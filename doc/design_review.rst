@@ -800,7 +800,10 @@ review. Severity is as in section 1, and the findings are listed below.
        flow. Section 11.2 keeps its derivation until then.
      - sign-off slack (hold at the macro inputs, slow and fast), macro
        lead lines of report_cts.tcl
-     - open: the taps are unchanged in run 22. On its ECO database
+     - open: since commit bf57518 the taps are chosen again at the end
+       of the tree stage against the final arrivals (finding F13), but
+       a bank whose lead cannot be reached is reported, not stopped.
+       The taps were unchanged in run 22. On its ECO database
        with the ECO's extraction (``make clock-report-signed``) the
        macro clocks lead their interface registers by 0.66 to 1.59 ns
        at the slow corner and 0.26 to 0.61 ns at the fast corner, 5 of
@@ -1041,10 +1044,11 @@ below in the RTL, the testbench and the constraints. F9 is a fault of
 the clock tree's port step that the first layout of the mends in the
 freeze's outline showed, F10 a further cause of idle cycles in a burst
 that a drain test found, and F11 an RS-Ack that could toggle twice
-within a multiframe. F12 is a fault of the ECO stage that release
-1.4's layout showed. Each RTL fault has a testbench run that fails on
-the RTL before its mend and passes after it, and release 1.4 lays the
-mends out as a new run from the RTL (run 34). Severity is as in
+within a multiframe. F12 is a fault of the ECO stage, and F13 and F14
+faults of the clock tree stage, that release 1.4's first layout (run
+34) showed. Each RTL fault has a testbench run that fails on the RTL
+before its mend and passes after it, and release 1.4 lays the mends out
+as a new run from the RTL (run 35). Severity is as in
 section 1, and the findings are listed below.
 
 .. list-table::
@@ -1068,7 +1072,7 @@ section 1, and the findings are listed below.
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1080,7 +1084,7 @@ section 1, and the findings are listed below.
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1090,7 +1094,7 @@ section 1, and the findings are listed below.
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1100,7 +1104,7 @@ section 1, and the findings are listed below.
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1110,7 +1114,7 @@ section 1, and the findings are listed below.
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1137,7 +1141,7 @@ section 1, and the findings are listed below.
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - open for the layout. With the new constraint the shift hold repair of the tree stage inserted 7 buffers on 6 endpoints in run 29, 1 in run 30, none in run 31, 4 in run 32 and none in run 34; run 32, the layout before the RS-Ack hold, passed sign-off's shift mode (hold +0.075 ns at the fast corner) and the hand-off check; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. With the new constraint the shift hold repair of the tree stage inserted 7 buffers on 6 endpoints in run 29, 1 in run 30, none in run 31, 4 in run 32 and none in run 34; run 32, the layout before the RS-Ack hold, passed sign-off's shift mode (hold +0.075 ns at the fast corner) and the hand-off check; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F9
      - S
      - Release 1.4 in the freeze's outline (run 30): the register file's
@@ -1160,9 +1164,17 @@ section 1, and the findings are listed below.
        11.1). On run 30's delay-string database the changed step left 84
        port registers beyond 0.3 ns before its third pass, where the old
        one left 326, and its database reads 0.327 ns at the slow corner.
+       Run 34 showed that the placement estimate misplaces single
+       registers by up to 0.4 ns against the extraction, so the window
+       cannot be held at the tree stage alone: the ECO stage now moves,
+       in each repair round and closing check, the clock pin of every
+       port register more than 0.3 ns after the mean on its extraction,
+       or the input of the highest buffer or fine-grain gate whose
+       registers are all such late port registers, to an earlier net
+       of its branch or a tap of its own (commit bce9a12).
      - sign-off clocks (port skew at slow, typical and fast), the port
        step's pass lines, own clock report
-     - open. Run 32 held the port registers of clk within 0.445 ns of the mean at the slow corner on its ECO database (own clock report) and passed sign-off's clocks check (0.424 ns). Run 34, with the 78 registers of the RS-Ack hold, left 5 beyond 0.30 ns at its tree stage, but its ECO database reads 0.686 ns at the slow corner, 21 registers over 0.5 ns, because the clock's mean came 0.41 ns earlier through routing and the latest port registers did not. The 21 are u_mbist.done and u_mbist.fail, behind the BIST block gate that found no earlier net in any pass, and u_regs.read_word[416] to [434]; sign-off's clocks check read 0.653 ns at the slow corner and also found a clock slew of 718 ps at typical on three pins of bank 2's branch, not traced; the step does not yet hold the window through routing
+     - open. Run 32 held the port registers of clk within 0.445 ns of the mean at the slow corner on its ECO database (own clock report) and passed sign-off's clocks check (0.424 ns). Run 34, with the 78 registers of the RS-Ack hold, left 5 beyond 0.30 ns at its tree stage, but its ECO database reads 0.686 ns at the slow corner, 21 registers over 0.5 ns, because the clock's mean came 0.41 ns earlier through routing and the latest port registers did not. The 21 are u_mbist.done and u_mbist.fail, behind the BIST block gate that found no earlier net in any pass, and u_regs.read_word[416] to [434]; sign-off's clocks check read 0.653 ns at the slow corner and also found a clock slew of 718 ps at typical on three pins of bank 2's branch, not traced; the tree stage alone does not hold the window through routing. In run 35 the ECO stage's balance took the port registers from -0.473 to +0.680 ns of the mean on the final extraction to -0.395 to +0.247 ns on the next, and the first closing check read -0.397 to +0.258 ns (the flow's own figures); open until release 1.4's sign-off
    * - F10
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: the scheduler
@@ -1177,9 +1189,9 @@ section 1, and the findings are listed below.
        register, so a grant is judged against the read limit of its own
        cycle and no cycle is lost.
      - +test=drain in make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=drain fails on the RTL before the mend at; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=drain fails on the RTL before the mend at
        STAGE_DEPTH 2 (3 of 6022 rounds after idle cycles that no pause
-       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL
+       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F11
      - S
      - LCAS group 1 with timeslot 9 (NORM) 0.76 ms behind timeslots 3
@@ -1195,7 +1207,7 @@ section 1, and the findings are listed below.
        first evaluation after it (Specification, section 4.5).
      - +test=rs_ack_hold, and a check in every testbench run that two
        toggles of a group lie at least a multiframe apart
-     - open for the layout. +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; run 34, the layout of release 1.4, is not signed off (F9, F12)
+     - open for the layout. +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
    * - F12
      - M
      - Release 1.4's layout (run 34): the ECO stage's second repair round
@@ -1204,8 +1216,55 @@ section 1, and the findings are listed below.
        changed the repaired wires, and no setup repair follows them, so
        the stage ended at -0.008 ns on one endpoint at the slow corner
        (its own extraction).
-     - None yet. A setup repair on the extraction after the last reroute
-       of the stage, with its own reroute and antenna check, is the next
-       change.
-     - sign-off slack, the ECO stage's last line
-     - open
+     - Up to two closing checks follow the stage's last antenna round:
+       each reads the last routing's own extraction and repairs setup or
+       hold under 0.01 ns, electrical limits and the port registers'
+       clock pins, rerouting only the changed nets, and a last check
+       reports (commit bce9a12). The endpoint itself came from F13.
+     - sign-off slack, the ECO stage's closing check lines
+     - open until release 1.4's sign-off. In run 35 the first closing
+       check read setup +0.085 ns and hold -0.060 ns at the fast corner
+       on the last routing's extraction and repaired it (31 cells);
+       the second read +0.136 ns and +0.056 ns and rerouted one
+       buffered net (the stage's own figures; no sign-off run yet)
+   * - F13
+     - M
+     - Release 1.4's layout (run 34): the tree stage taps each macro
+       gate where the clock arrives 1.5 ns before the mean of the
+       macro's interface registers, but on the builder's tree, before
+       the delay strings are rebuilt and the port registers moved.
+       Those passes took the registers of some banks over a nanosecond
+       earlier, and bank 11 ended the tree stage with a lead of -0.127
+       ns. Its read path (A_DOUT[6] to entry_data[70]) bound setup at
+       sign-off, -0.008 ns (F12). This is finding D1's case, on the
+       read side.
+     - A session of its own after the port passes (cts_macro.tcl) takes
+       each lead again on the finished tree, against the interface
+       registers and the registers that the macro's outputs reach,
+       whichever come earlier, and taps again each gate whose lead lies
+       outside 1.2 to 2.0 ns (commit bf57518). On run 34's port database
+       it tapped 7 of 12 gates again. The new taps load nets of the root
+       tree with up to a millimetre of wire: in run 35 the registers'
+       mean arrival rose from 5.638 to 5.749 ns at the tree stage
+       (placement parasitics) and the earliest port register from
+       -0.182 to -0.293 ns of it, which the ECO stage's balance then
+       delays. A tap behind a buffer of its own would leave the root
+       nets as they were; that is not done.
+     - the tree stage's macro lead report, sign-off slack
+     - open until release 1.4's sign-off. At the end of run 35's tree
+       stage the leads over the interface registers read 1.312 to
+       2.221 ns at the slow corner (run 34: -0.127 to 1.652 ns), and the
+       stage's setup after repair +0.302 ns (run 34: -0.014 ns).
+   * - F14
+     - M
+     - Release 1.4's layout (run 34): a buf_16 that the tree builder's
+       net repair adds (max_length) drove two registers of bank 2
+       (round_rank_held[0] and [2]) over 1.7 mm of wire. The tree
+       stage's leaf-net pass took only the builder's own buffer names,
+       so the net kept no leaf buffer, and sign-off read 718 ps of clock
+       slew at typical (at most 150).
+     - The leaf-net pass takes the nets of max_length buffers too
+       (commit bf57518).
+     - sign-off clocks (slew at typical)
+     - open until release 1.4's sign-off. Run 35's leaf-net pass put
+       two more leaf buffers than run 34's, on those nets.

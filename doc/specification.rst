@@ -1185,9 +1185,11 @@ Release Run   Commit    Layout and sign-off
 1.3     28    3d792b8   release 1.2's database with the functional ECO of
                         section 13, signed off with its configuration (its
                         run under the release bars gave no verdict)
-1.4     34    04849a8   not signed off: setup -0.008 ns and port skew
-                        0.653 ns at the slow corner, clock slew 718 ps
-                        at typical
+1.4     35    29c5ff5   not signed off yet: run 35, the layout with the
+                        flow changes after run 34's misses, has no
+                        sign-off run (run 34, commit 04849a8, failed on
+                        setup -0.008 ns, port skew 0.653 ns and clock
+                        slew 718 ps)
 ======= ===== ========= ==================================================
 
 Release 1.4 carries release 1.3's change in the RTL itself and mends
@@ -1340,7 +1342,10 @@ from 4.223 ns (bank 10) to 5.498 ns (bank 6) at the slow corner and from
 to 6.319 ns and from 1.568 to 2.455 ns. Run 34, the layout of release
 1.4, reads 5.339 ns at the slow corner and 2.107 ns at the fast corner
 on the same report, over the budget by 0.339 ns. Its shared gate's
-branch reads 5.853 ns at the slow corner.
+branch reads 5.853 ns at the slow corner. Run 35, whose macro taps load
+the root tree (section 11.2), reads the mean of clk at 5.695 ns on its
+ECO stage's extraction (the flow's own measure); no own clock report
+has run on it.
 
 The clocks check of sign-off holds every register on a port path within
 0.5 ns of the clock's mean arrival at each corner, and every port budget
@@ -1371,12 +1376,27 @@ Routing moves port registers against the placement estimate, by -0.20
 to +0.27 ns in run 31, where the largest moves were those of registers
 three buffer levels below a fine-grain gate fed by a leaf buffer with a
 long input wire, so the window at the tree stage is kept well inside the
-clocks check's 0.5 ns. In run 34 the tree stage left 5 port registers
-of clk beyond 0.30 ns, and its ECO database reads up to 0.686 ns from
-the mean at the slow corner, 21 registers over 0.5 ns (own clock
-report), while the clock's mean came 0.41 ns earlier than at the tree
-stage and the latest port registers did not. The step does not yet
-hold the window through routing.
+clocks check's 0.5 ns. On run 34's ECO database the placement estimate
+put each register's arrival 0.435 ns later than the extraction on
+average, with a spread of 0.12 ns and single registers up to 0.46 ns
+either side of that. Most of the average lies on the clock port's own
+net and is common to every register, but the spread is not, and run 34
+ended with port registers up to 0.686 ns after the mean (own clock
+report). The ECO stage (``flow/scripts/eco.tcl``) therefore takes the
+window again on the extraction: in each repair round and closing check,
+the clock pin of every port register more than 0.3 ns after the mean,
+or the input of the highest buffer or fine-grain gate whose registers
+are all such late port registers, moves to an earlier net of its own
+gated branch within 400 um, or to a buf_4 tap of its own fed from up to
+1200 um away. A group is centred 0.15 ns after the mean, which takes
+less setup from the paths into it than centring on the mean, and the
+old and new nets are routed again with the round's other changes.
+A port register more than 0.4 ns before the mean is delayed towards
+0.2 ns before it by a string of buf_2 that it shares with the other
+early registers of its clock net. The macro gates' second taps of
+section 11.2 load the root tree's nets, and run 35's final database
+read its port registers from 0.473 ns before the mean to 0.680 ns after
+it on the final stage's extraction.
 
 The enable flip-flops of the root gates are ungated registers, clocked
 at the common latency, well after the gates' clock inputs, which sit
@@ -1432,7 +1452,14 @@ A_BM and 0.94 to 1.02 ns on A_ADDR at real clock slews, and 0.42 ns at
 the fast corner, against about 0.45 ns of clock to Q. Each macro clock is
 therefore taken straight from its gate, unbalanced, so that it leads its
 interface registers by about 1.5 ns at the slow corner and about 0.7 ns
-at the fast corner. At the slow corner the hold margin is then
+at the fast corner. The lead is set twice: when the tree is built, and
+again on the finished tree after its delay strings and port passes
+(``flow/scripts/cts_macro.tcl``), against the interface registers and
+the registers that the macro's outputs reach, whichever come earlier.
+A gate whose lead lies outside 1.2 to 2.0 ns is tapped again there. The
+passes between the two had taken the registers of some banks over a
+nanosecond earlier, and run 34, with the lead set only once, left bank
+11 at -0.127 ns, so that its read path missed setup by 0.008 ns. At the slow corner the hold margin is then
 1.5 + 0.45 - 1.11 - 0.05 = 0.79 ns, and at the fast corner the lead alone
 exceeds 0.42 + 0.05 ns. The lead widens the read path by the same amount,
 and the write side keeps over 6 ns of setup slack. Should the lead not be

@@ -36,6 +36,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 32    1d19dcf ECO          +0.190    0          +0.074   0          0     49,871      --
 33    (13)    ECO          -0.413    -0.815     +0.037   --         --    49,586      --
 34    (14)    ECO          -0.008    -0.008     +0.008   0          0     50,485      --
+35    (15)    ECO          +0.136    0          +0.056   0          0     50,485      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -108,6 +109,13 @@ after that round's reroute, so its setup is not a stage result. Commit
 (14) ``make signoff`` from a clean clone of 04849a8, fast-forwarded to
 3c00e5f during detailed routing (testbench, bench list and documents
 only, no input of the flow). Its figures are the ECO stage's own.
+
+(15) Release run of release 1.4: a clean clone of 419a5bd built to
+placement (equal to run 34's), then taken on to bf57518 for the clock
+tree and to 29c5ff5 for the ECO stage (``35_release_1_4.rst``). Its
+figures are the ECO stage's second closing check, before its repair;
+the stage had not ended at this record, and no sign-off run has been
+made on it.
 
 Run 30 is the same RTL as run 29 in the freeze's outline, ``make
 signoff`` in a clean clone of 3a18972 at 12 threads, stopped in
@@ -228,3 +236,7 @@ Records:
 * ``34_release_1_4.rst``: release 1.4, ``make signoff`` from a clean
   checkout of 04849a8, with the own scripts and hand-off checks
   (picture ``34_route.png``).
+* ``35_release_1_4.rst``: release 1.4's release run, with the macro taps
+  on the finished tree, the max_length leaf nets and the ECO stage's
+  port balance and closing checks, through the ECO stage, with no
+  sign-off run yet.

@@ -21,24 +21,25 @@ their enable logic sit in the centre band.
 **Status: release 1.3 is the signed release, and release 1.4, the RTL
 of this revision, is not signed off.** Release 1.3 (run 28, commit
 3d792b8) is signed with its configuration, and its views are built at
-commit 7766321 (see below). Release 1.4's layout is run 34, `make
-signoff` from a clean clone of commit 04849a8 in the freeze's outline
-(`runs/34_release_1_4.rst`). It routes with no overflow and no routing
-violation, but the ECO stage ended at setup -0.008 ns on one endpoint
-(review finding F12), routing left the port registers of clk up to
-0.686 ns from the clock's mean at the slow corner, 21 of them over the
-0.5 ns of sign-off's clocks check (own clock report, F9), and its mean
-clk insertion delay of 5.339 ns misses the 5.0 ns budget of section
-11.1 of the specification. Its sign-off run ended SIGNOFF FAIL on the
-slack and clocks groups alone, the latter also on a clock slew of 718
-ps at three pins of bank 2's branch, and each miss stands in
-`signoff/pending`. Every other group, the own scripts and the hand-off
-checks passed. Run 32, the same flow
-on the RTL before the RS-Ack hold (commit 1d19dcf), ended SIGNOFF PASS
-with every own script and hand-off check, with a mean insertion delay
-of 5.217 ns (`runs/32_release_1_4.rst`). The next steps are a port step
-that holds the window through routing, a setup repair after the ECO
-stage's last reroute, and a new release run.
+commit 7766321 (see below). Release 1.4's release run is run 35
+(`runs/35_release_1_4.rst`): a clean clone built to placement at
+419a5bd and taken on, stage by stage, to the flow of commit 29c5ff5,
+in the freeze's outline. It mends the three causes of run 34's misses:
+the macro clocks are tapped again on the finished tree (review finding
+F13), the leaf-net pass takes the tree builder's max_length buffers
+(F14), and the ECO stage balances the port registers' clock pins on its
+extraction and repairs after its last reroute (F9, F12). At its second closing check the ECO stage read setup
++0.136 ns and hold +0.056 ns on its own extraction, with the port
+registers of clk from -0.397 to +0.257 ns of the mean, against -0.008
+ns and 0.686 ns in run 34. The run has not yet reached the hand-off
+views, and no sign-off run has been made on it; `make signoff` in the
+run's folder goes on from its ECO database.
+Every miss of run 34 stands in `signoff/pending` until a whole sign-off
+run of release 1.4 passes. Run 32, the same RTL before the RS-Ack hold
+(commit 1d19dcf), ended SIGNOFF PASS with every own script and hand-off
+check (`runs/32_release_1_4.rst`), and run 34, the first layout of
+release 1.4, ended SIGNOFF FAIL on its slack and clocks groups alone
+(`runs/34_release_1_4.rst`).
 
 Release 1.4 is laid out as a new run from the RTL, in the outline fixed
 at the freeze, so it keeps the block's footprint (die 3464.16 x 2328.48
@@ -81,8 +82,9 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
 run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4 is
-not in the table, since it is not signed off. Its layout, run 34, gives
-its figures in its record (`runs/34_release_1_4.rst`).
+not in the table, since it is not signed off. Its layouts, runs 34 and
+35, give their figures in their records (`runs/34_release_1_4.rst`,
+`runs/35_release_1_4.rst`).
 
 | Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
 |---|---|---|---|---|
@@ -135,11 +137,21 @@ The following are not caught by any check of the project:
   in run 23), and the antenna rounds after it reroute more. The stage's
   last extraction times them, but no electrical check of the flow
   follows it; sign-off found no pin over a limit.
-* Review findings D1 (macro clock taps chosen before the later tree
-  edits), D4 (the latency cut also shortens clk_bus's strings; run 24
+* Review findings D1 (a macro lead that cannot be reached is reported,
+  not stopped), D4 (the latency cut also shortens clk_bus's strings; run 24
   takes the fix through global routing, not into a release), D5 (22
   delay strings too short to take the whole cut) and C1, C8 and C9 stay
   open in `doc/design_review.rst`, each with its reason.
+* The ECO stage's port balance estimates each move with the tree
+  stage's model (0.05 ns for the driver's extra load, 0.05 ns per 100 um,
+  0.12 ns more for a tap), which is not fitted to the extraction; the
+  next round's extraction and the closing checks read the result. It
+  moves only registers more than 0.3 ns late and delays only those more
+  than 0.4 ns early. The macro taps of the tree stage load nets of the
+  root tree (review finding F13), which made the registers' mean arrival
+  0.11 ns later at the tree stage and the earliest port registers
+  earlier in run 35; its ECO stage reads the mean of clk at 5.695 ns,
+  where run 34's read 5.339 ns by the same measure.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
 * Five mutants of the RTL's draw survive (sign-off's mutant group on
