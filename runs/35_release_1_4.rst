@@ -80,9 +80,9 @@ Global route        02:40:27 16.7     overflow 0; setup +0.080 ns, hold +0.123 /
                                       after its repair
 Detailed route      03:58:28 78.0     0 violations after the antenna round (871 diodes)
 Final               04:00:59 2.5      setup -0.126 ns, hold +0.056 / -0.105 ns (ECO extraction)
-ECO                 --       --       from 04:33; at 07:20 in the antenna round after its
-                                      second closing check (section 2)
-GDS                 --       --
+ECO                 07:31    178      from 04:33; setup +0.136 ns, hold +0.140 / +0.056 ns
+                                      (its extraction, after its third closing check)
+GDS                 --       --       not made: the session ended while the views were built
 =================== ======== ======== =============================================================
 
 Setup and hold are the flow's own, at the slow corner for setup and at
@@ -111,9 +111,12 @@ at 04:33 and repaired, balanced and rerouted as its log shows:
 
 The second closing check met its setup and hold margins, but its
 electrical repair buffered one net, as the first had, so it rerouted 8
-nets; a third check reports without repair. This record was written
-while the stage was in the antenna round after that reroute, so the
-stage's last figures are not in it.
+nets. The third check, on the extraction of that last routing, reports
+without repair. Its figures, read off the stage's log at the end of the
+stage (about 07:31, after 178 minutes), were setup +0.136 ns at the slow
+corner, hold +0.140 ns at the slow corner and +0.056 ns at the fast
+corner, and the port registers of clk from -0.397 to +0.257 ns of the
+clock's mean of 5.695 ns; the guard renamed no net.
 
 The first round moved 10 clock pins, the inputs of three buffers over
 the register file's read-data registers and of one leaf buffer among
@@ -167,15 +170,13 @@ is listed as a weakness of the step in review finding F13.
 4. Sign-off and own scripts
 ===========================
 
-No sign-off run has been made on this layout yet. The ECO stage had
-not ended when this record was written; its end, the hand-off views, the sign-off command, the own scripts
-and the hand-off checks are the next step: ``make signoff JOBS=12
-FLOW_THREADS=12 SIGNOFF_ARGS=--record`` in the run's folder goes on from
-the ECO database. Until its verdict, the figures above are the flow's
-own, on its extraction with sign-off's capacitance scaling; on run 34
-that extraction's setup matched sign-off's to 0.0002 ns, and its port
-registers' deviation read 0.033 ns more than sign-off's clocks check.
-Every miss of run 34 stays in ``signoff/pending``.
+No sign-off run was made on this layout. ``make handoff JOBS=12
+FLOW_THREADS=12`` was building the GDS and hand-off views from the ECO
+database when the working session ended, which ended the run. The
+build folder did not survive onto the machine of the next session, so
+the run's databases and logs are lost, and its figures stand only as
+recorded here. Run 36 (``36_release_1_4.rst``) repeats the run from a
+clean clone at the same flow, and takes it to sign-off.
 
 5. Trials beside the run
 ========================
@@ -195,8 +196,8 @@ Every miss of run 34 stays in ``signoff/pending``.
 6. Not checked
 ==============
 
-* No sign-off group, own script, hand-off check or own clock report has
-  run on this layout.
+* No sign-off group, own script, hand-off check or own clock report
+  ran on this layout, and no GDS was written.
 * The endpoints of the -1.398 ns that the second round read before
   repair were not listed.
 * The new taps' load on the root tree (review finding F13) was measured

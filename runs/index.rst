@@ -113,8 +113,8 @@ only, no input of the flow). Its figures are the ECO stage's own.
 (15) Release run of release 1.4: a clean clone of 419a5bd built to
 placement (equal to run 34's), then taken on to bf57518 for the clock
 tree and to 29c5ff5 for the ECO stage (``35_release_1_4.rst``). Its
-figures are the ECO stage's second closing check, before its repair;
-the stage had not ended at this record, and no sign-off run has been
+figures are the ECO stage's last, after its third closing check. Its
+databases were lost before the GDS and views, and no sign-off run was
 made on it.
 
 Run 30 is the same RTL as run 29 in the freeze's outline, ``make
@@ -238,5 +238,5 @@ Records:
   (picture ``34_route.png``).
 * ``35_release_1_4.rst``: release 1.4's release run, with the macro taps
   on the finished tree, the max_length leaf nets and the ECO stage's
-  port balance and closing checks, through the ECO stage, with no
-  sign-off run yet.
+  port balance and closing checks, through the ECO stage; its databases
+  were lost before its views and sign-off.
