@@ -314,6 +314,13 @@ export ECO_CLOSE_ROUNDS ?= 2
 export ECO_CLOSE_SETUP  ?= 0.01
 export ECO_CLOSE_HOLD   ?= 0.01
 
+# Register clock pins slower than ECO_CLOCK_SLEW (ns) at the slow corner
+# get a buf_4 beside them, shared within ECO_CLOCK_SLEW_REACH (um). 0.17
+# ns at the slow corner was about 0.12 to 0.13 ns at typical on run 36's
+# final database, against sign-off's 150 ps there.
+export ECO_CLOCK_SLEW       ?= 0.17
+export ECO_CLOCK_SLEW_REACH ?= 60
+
 $(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl $(STAGE_COMMON)
 	$(call stage,7_eco,eco)
 

@@ -442,6 +442,103 @@ proc balance_port_clocks {label {apply 1}} {
 set eco_port_taps 0
 set eco_port_strings 0
 
+# ---------------------------------------------------------------
+# Registers' clock-pin slew on the round's parasitics
+# ---------------------------------------------------------------
+
+# Sign-off holds the slew at every register's clock pin to 150 ps at the
+# typical corner. No repair command looks at it, since they leave clock
+# nets alone, and this session times the slow and fast corners only.
+# Run 36's final database read four registers over it at typical (192 ps
+# at most), each hung straight on a long net of a gated branch's tree,
+# and their slew at the slow corner, on the extraction at sign-off's
+# scaling, was 1.34 to 1.40 times the typical one. Every register clock
+# pin over ECO_CLOCK_SLEW (ns, slow corner) therefore gets a buf_4 beside
+# it, shared with the other such pins of its net within
+# ECO_CLOCK_SLEW_REACH (um) and fed from that net, so that the long wire
+# ends on the buffer's input. With apply 0 the worst pin is only
+# reported.
+proc repair_clock_slew {label {apply 1}} {
+  set block [ord::get_db_block]
+  set limit [expr {double($::env(ECO_CLOCK_SLEW))}]
+  set reach [dbu $::env(ECO_CLOCK_SLEW_REACH)]
+  set over [dict create]
+  set worst 0.0
+  set worst_name ""
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [clock_gate $inst]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+    if {![string is double -strict $slew]} {
+      continue
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_name [$inst getName]
+    }
+    if {$slew > $limit} {
+      incr count
+      dict lappend over [$clock_pin getNet] $clock_pin
+    }
+  }
+  puts [format "%s: worst register clock slew %.3f ns at the slow corner (%s), %d pins over %.3f ns" \
+    $label $worst $worst_name $count $limit]
+  if {!$apply || !$count} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffers 0
+  dict for {net pins} $over {
+    while {[llength $pins]} {
+      lassign [[[lindex $pins 0] getInst] getLocation] x0 y0
+      set group {}
+      set rest {}
+      foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set pins $rest
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name "eco_slewbuf_$::eco_slew_buffers"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${name}_out"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $output
+      }
+      dict set ::eco_extra_nets $net 1
+      puts [format "%s: %d registers of %s behind %s" $label [llength $group] [$net getName] $name]
+      incr ::eco_slew_buffers
+      incr buffers
+    }
+  }
+  global_connect
+  return $buffers
+}
+set eco_slew_buffers 0
+
 # Only new and resized cells may move: the rest are locked while the
 # placement is legalized
 proc legalize_changed {before} {
@@ -564,6 +661,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [instance_state]
 
   global_route -start_incremental
+  if {[repair_clock_slew "Round $round, clock slew"]} {
+    reload_parasitics $spef_files
+  }
   if {[balance_port_clocks "Round $round, port clocks"]} {
     reload_parasitics $spef_files
   }
@@ -646,12 +746,17 @@ for {set close 1} {1} {incr close} {
   set before [instance_state]
   global_route -start_incremental
   if {$close > $::env(ECO_CLOSE_ROUNDS)} {
+    repair_clock_slew "Closing check $close, clock slew" 0
     balance_port_clocks "Closing check $close, port clocks" 0
     global_route -end_incremental
     puts [format "Closing check %d: setup %.4f ns, hold %.4f ns, no repair left" $close $setup $hold]
     break
   }
-  set moved [balance_port_clocks "Closing check $close, port clocks"]
+  set slew_buffers [repair_clock_slew "Closing check $close, clock slew"]
+  if {$slew_buffers} {
+    reload_parasitics [list $close_spef]
+  }
+  set moved [expr {$slew_buffers + [balance_port_clocks "Closing check $close, port clocks"]}]
   set electrical [repair_extracted_electrical]
   if {$setup >= $::env(ECO_CLOSE_SETUP) && $hold >= $::env(ECO_CLOSE_HOLD) && !$moved && !$electrical} {
     global_route -end_incremental
@@ -706,3 +811,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
 read_spef_corners [file join $::env(FLOW_RESULTS) 7_eco.spef]
 report_stage_slack "After the ECO, extracted"
+repair_clock_slew "After the ECO, clock slew" 0
