@@ -733,8 +733,19 @@ repair_route_antennas
 # them. Each closing check reads the last routing's own extraction, at
 # sign-off's scaling, and repairs setup, hold, electrical limits and the
 # port registers' clock pins where they miss, with only the changed nets
-# routed again. The check after the last repair only reports.
+# routed again.
+# extract_parasitics drops the router's patches from every wire, and the
+# database keeps the loss unless the router runs after it. Run 37's last
+# closing check extracted after the last reroute, and sign-off's routing
+# check then counted 15,677 Metal2 minimum-area misses. The check after
+# the last repair therefore reads the stage's own extraction after the
+# database is written, and a check that finds nothing to repair routes
+# once more, as every reroute after an extraction did in run 34.
+set eco_extracted_last 0
 for {set close 1} {1} {incr close} {
+  if {$close > $::env(ECO_CLOSE_ROUNDS)} {
+    break
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set close_spef [file join $::env(FLOW_RESULTS) 7_eco_close$close.spef]
   write_spef $close_spef
@@ -745,13 +756,6 @@ for {set close 1} {1} {incr close} {
   set hold  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
   set before [instance_state]
   global_route -start_incremental
-  if {$close > $::env(ECO_CLOSE_ROUNDS)} {
-    repair_clock_slew "Closing check $close, clock slew" 0
-    balance_port_clocks "Closing check $close, port clocks" 0
-    global_route -end_incremental
-    puts [format "Closing check %d: setup %.4f ns, hold %.4f ns, no repair left" $close $setup $hold]
-    break
-  }
   set slew_buffers [repair_clock_slew "Closing check $close, clock slew"]
   if {$slew_buffers} {
     reload_parasitics [list $close_spef]
@@ -761,6 +765,7 @@ for {set close 1} {1} {incr close} {
   if {$setup >= $::env(ECO_CLOSE_SETUP) && $hold >= $::env(ECO_CLOSE_HOLD) && !$moved && !$electrical} {
     global_route -end_incremental
     puts [format "Closing check %d: setup %.4f ns, hold %.4f ns, nothing to repair" $close $setup $hold]
+    set eco_extracted_last 1
     break
   }
   if {$moved || $electrical} {
@@ -772,6 +777,9 @@ for {set close 1} {1} {incr close} {
   legalize_changed $before
   reroute_changed $before "Closing check $close"
   repair_route_antennas
+}
+if {$eco_extracted_last} {
+  detailed_route {*}$::route_options
 }
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
 
@@ -812,3 +820,4 @@ write_spef [file join $::env(FLOW_RESULTS) 7_eco.spef]
 read_spef_corners [file join $::env(FLOW_RESULTS) 7_eco.spef]
 report_stage_slack "After the ECO, extracted"
 repair_clock_slew "After the ECO, clock slew" 0
+balance_port_clocks "After the ECO, port clocks" 0
