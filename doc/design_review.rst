@@ -1046,9 +1046,10 @@ freeze's outline showed, F10 a further cause of idle cycles in a burst
 that a drain test found, and F11 an RS-Ack that could toggle twice
 within a multiframe. F12 is a fault of the ECO stage, and F13 and F14
 faults of the clock tree stage, that release 1.4's first layout (run
-34) showed. Each RTL fault has a testbench run that fails on the RTL
+34) showed, and F15 to F18 faults that release 1.4's release runs
+(runs 36 and 37) showed. Each RTL fault has a testbench run that fails on the RTL
 before its mend and passes after it, and release 1.4 lays the mends out
-as a new run from the RTL (run 35). Severity is as in
+as a new run from the RTL (runs 36 and 37). Severity is as in
 section 1, and the findings are listed below.
 
 .. list-table::
@@ -1072,7 +1073,7 @@ section 1, and the findings are listed below.
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1084,7 +1085,7 @@ section 1, and the findings are listed below.
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1094,7 +1095,7 @@ section 1, and the findings are listed below.
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1104,7 +1105,7 @@ section 1, and the findings are listed below.
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1114,7 +1115,7 @@ section 1, and the findings are listed below.
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1141,7 +1142,10 @@ section 1, and the findings are listed below.
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - open for the layout. With the new constraint the shift hold repair of the tree stage inserted 7 buffers on 6 endpoints in run 29, 1 in run 30, none in run 31, 4 in run 32 and none in run 34; run 32, the layout before the RS-Ack hold, passed sign-off's shift mode (hold +0.075 ns at the fast corner) and the hand-off check; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. Run 37's sign-off passed the shift mode (hold
+       +0.0596 ns at the fast corner) and the hand-off check, and run 36's
+       tree stage found no shift hold miss to repair; release 1.4 is not
+       signed off (Specification, section 10.4)
    * - F9
      - S
      - Release 1.4 in the freeze's outline (run 30): the register file's
@@ -1161,20 +1165,20 @@ section 1, and the findings are listed below.
        port registers lies 0.1 ns or more after the clock's mean, and a
        clock pin with no net within three reaches takes a padded tap up
        to six reaches away (commit ae8b516, Specification, section
-       11.1). On run 30's delay-string database the changed step left 84
-       port registers beyond 0.3 ns before its third pass, where the old
-       one left 326, and its database reads 0.327 ns at the slow corner.
-       Run 34 showed that the placement estimate misplaces single
-       registers by up to 0.4 ns against the extraction, so the window
-       cannot be held at the tree stage alone: the ECO stage now moves,
+       11.1). Since the placement estimate misplaces single registers
+       by up to 0.4 ns against the extraction, the ECO stage also moves,
        in each repair round and closing check, the clock pin of every
        port register more than 0.3 ns after the mean on its extraction,
        or the input of the highest buffer or fine-grain gate whose
-       registers are all such late port registers, to an earlier net
-       of its branch or a tap of its own (commit bce9a12).
+       registers are all such late port registers, to an earlier net of
+       its branch or a tap of its own, and delays those more than 0.4 ns
+       before it (commits bce9a12 and 27b802d).
      - sign-off clocks (port skew at slow, typical and fast), the port
        step's pass lines, own clock report
-     - open. Run 32 held the port registers of clk within 0.445 ns of the mean at the slow corner on its ECO database (own clock report) and passed sign-off's clocks check (0.424 ns). Run 34, with the 78 registers of the RS-Ack hold, left 5 beyond 0.30 ns at its tree stage, but its ECO database reads 0.686 ns at the slow corner, 21 registers over 0.5 ns, because the clock's mean came 0.41 ns earlier through routing and the latest port registers did not. The 21 are u_mbist.done and u_mbist.fail, behind the BIST block gate that found no earlier net in any pass, and u_regs.read_word[416] to [434]; sign-off's clocks check read 0.653 ns at the slow corner and also found a clock slew of 718 ps at typical on three pins of bank 2's branch, not traced; the tree stage alone does not hold the window through routing. In run 35 the ECO stage's balance took the port registers from -0.473 to +0.680 ns of the mean on the final extraction to -0.395 to +0.247 ns on the next, and the first closing check read -0.397 to +0.258 ns (the flow's own figures); open until release 1.4's sign-off
+     - closed for the window by run 37: sign-off's clocks group passed with a
+       port skew of 0.373 ns, the ECO stage's last check read the port
+       registers of clk from -0.392 to +0.269 ns of the mean, and the own
+       clock report reads 0.392 ns at the slow corner
    * - F10
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: the scheduler
@@ -1191,7 +1195,7 @@ section 1, and the findings are listed below.
      - +test=drain in make stage-depth (STAGE_DEPTH 1, 2 and 4)
      - open for the layout. +test=drain fails on the RTL before the mend at
        STAGE_DEPTH 2 (3 of 6022 rounds after idle cycles that no pause
-       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F11
      - S
      - LCAS group 1 with timeslot 9 (NORM) 0.76 ms behind timeslots 3
@@ -1207,7 +1211,7 @@ section 1, and the findings are listed below.
        first evaluation after it (Specification, section 4.5).
      - +test=rs_ack_hold, and a check in every testbench run that two
        toggles of a group lie at least a multiframe apart
-     - open for the layout. +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; run 35, the release run of release 1.4, has no whole sign-off run yet (Specification, section 10.4)
+     - open for the layout. +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
    * - F12
      - M
      - Release 1.4's layout (run 34): the ECO stage's second repair round
@@ -1222,11 +1226,10 @@ section 1, and the findings are listed below.
        clock pins, rerouting only the changed nets, and a last check
        reports (commit bce9a12). The endpoint itself came from F13.
      - sign-off slack, the ECO stage's closing check lines
-     - open until release 1.4's sign-off. In run 35 the first closing
-       check read setup +0.085 ns and hold -0.060 ns at the fast corner
-       on the last routing's extraction and repaired it (31 cells);
-       the second read +0.136 ns and +0.056 ns and rerouted one
-       buffered net (the stage's own figures; no sign-off run yet)
+     - closed for setup and hold by run 37: the closing checks repaired
+       -0.008 ns of setup and -0.053 ns of hold, and sign-off's slack group
+       passed at +0.0388 ns and +0.0596 ns. The last check's extraction
+       dropped the router's patches (F16)
    * - F13
      - M
      - Release 1.4's layout (run 34): the tree stage taps each macro
@@ -1242,19 +1245,16 @@ section 1, and the findings are listed below.
        each lead again on the finished tree, against the interface
        registers and the registers that the macro's outputs reach,
        whichever come earlier, and taps again each gate whose lead lies
-       outside 1.2 to 2.0 ns (commit bf57518). On run 34's port database
-       it tapped 7 of 12 gates again. The new taps load nets of the root
-       tree with up to a millimetre of wire: in run 35 the registers'
-       mean arrival rose from 5.638 to 5.749 ns at the tree stage
-       (placement parasitics) and the earliest port register from
-       -0.182 to -0.293 ns of it, which the ECO stage's balance then
-       delays. A tap behind a buffer of its own would leave the root
-       nets as they were; that is not done.
+       outside 1.2 to 2.0 ns (commit bf57518). The new taps load nets
+       of the root tree, which made the registers' mean arrival 0.11 ns
+       later at the tree stage (placement parasitics); a tap behind a
+       buffer of its own would leave the root nets as they were, and is
+       not made.
      - the tree stage's macro lead report, sign-off slack
-     - open until release 1.4's sign-off. At the end of run 35's tree
-       stage the leads over the interface registers read 1.312 to
-       2.221 ns at the slow corner (run 34: -0.127 to 1.652 ns), and the
-       stage's setup after repair +0.302 ns (run 34: -0.014 ns).
+     - closed for the leads by run 37: the own clock report reads the macro
+       leads at 1.258 to 2.336 ns at the slow corner, and sign-off's slack
+       group passed. The load on the root tree stays open under the insertion
+       delay miss in signoff/pending
    * - F14
      - M
      - Release 1.4's layout (run 34): a buf_16 that the tree builder's
@@ -1266,5 +1266,61 @@ section 1, and the findings are listed below.
      - The leaf-net pass takes the nets of max_length buffers too
        (commit bf57518).
      - sign-off clocks (slew at typical)
-     - open until release 1.4's sign-off. Run 35's leaf-net pass put
-       two more leaf buffers than run 34's, on those nets.
+     - closed by run 37: sign-off's clocks group read 104.7 ps of clock slew
+       at typical (at most 150)
+   * - F15
+     - M
+     - Release 1.4's release run (run 36): on the final database four
+       registers read 156 to 192 ps of clock-pin slew at the typical
+       corner in an OpenSTA session on the final stage's extraction (g_bank[7].u_bank.bist_fail, and read_pointer,
+       entry_state[3] and bist_mode of bank 3; at most 150 at
+       sign-off), each hung straight on a net of its bank's gated tree
+       that spans several hundred microns. No stage of the flow reads
+       clock-pin slew: repair leaves clock nets alone. Which step hung
+       them there was not traced. Run 36's sign-off read 235.08 ps at
+       typical on u_lcas_sink.lcas_rs_ack[3], whose clock pin the ECO
+       stage's port balance had moved onto a leaf net of the shared
+       branch (5 of 9,216 pins over).
+     - In each repair round and closing check of the ECO stage, every
+       register clock pin over 0.17 ns of slew at the slow corner on the
+       extraction gets a buf_4 beside it, shared with such pins of its
+       net within 60 um (commit a36240d).
+     - sign-off clocks (slew at typical), the ECO stage's clock slew
+       lines
+     - closed by run 37: the step buffered 11 pins in the first round and 5
+       in the second, and sign-off's clocks group read 104.7 ps at typical
+   * - F16
+     - S
+     - Release 1.4's release runs (runs 36 and 37): sign-off's routing
+       check counted 15,677 Metal2, 2,684 Metal3 and 1,306 Metal4
+       minimum-area misses on run 37's ECO database and noted that no
+       wire has a patch. The ECO stage's last closing check extracted
+       parasitics after the last reroute and before the database was
+       written, and extract_parasitics drops the router's patches.
+     - The check after the last repair reads the stage's extraction
+       after the writes, and a closing check that finds nothing to
+       repair runs the router once more before them (commit 48f1caa).
+     - sign-off routing
+     - open: no layout has been made with commit 48f1caa
+   * - F17
+     - M
+     - Release 1.4's release runs: sign-off's electrical group read
+       122.5 fF on g_bank[10].u_bank.u_sram.u_macro/A_DOUT[13] at the
+       slow corner in run 37 (at most 64), and 165.6 and 149.7 fF on
+       A_DOUT[13] and A_DOUT[20] of the same macro in run 36. The ECO
+       stage's electrical checks did not repair
+       them.
+     - None yet: the nets were not traced.
+     - sign-off electrical
+     - open
+   * - F18
+     - M
+     - Release 1.4's release runs: sign-off's drc group read 8 M2.a
+       (Metal2 width) and 14 M2.b (Metal2 space or notch) misses in run
+       37's GDS, most at y = 1617.6 to 1617.9 um, and 6 and 12 at the
+       same first places in run 36's. One lies at a Metal2 spacing miss
+       of the routing check, at (591.3, 1159.0) um.
+     - None yet: the shapes were not traced, and whether the lost
+       patches of F16 cause them is not known.
+     - sign-off drc
+     - open

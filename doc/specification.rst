@@ -1185,11 +1185,9 @@ Release Run   Commit    Layout and sign-off
 1.3     28    3d792b8   release 1.2's database with the functional ECO of
                         section 13, signed off with its configuration (its
                         run under the release bars gave no verdict)
-1.4     35    29c5ff5   not signed off yet: run 35, the layout with the
-                        flow changes after run 34's misses, has no
-                        sign-off run (run 34, commit 04849a8, failed on
-                        setup -0.008 ns, port skew 0.653 ns and clock
-                        slew 718 ps)
+1.4     37    a36240d   not signed off: the ECO stage of a36240d on run
+                        36's final database (a clean clone of 3cbac5a);
+                        sign-off failed on routing, drc and electrical
 ======= ===== ========= ==================================================
 
 Release 1.4 carries release 1.3's change in the RTL itself and mends
@@ -1327,25 +1325,18 @@ uncertainty gives a mean insertion delay of at most
 1.5 + 0.35 / 0.1 = 5.0 ns at the slow corner, which scales to about
 2.0 ns at the fast corner. The mean is taken over every register that
 the clock reaches, clock gates aside, as the clocks check of sign-off
-takes it. The 0.45 ns cut brings that mean from 5.81 to 5.43 ns at the tree stage, where the
-wires are estimated from placement. The signed database of release 1.1
-read 0.65 ns less than its tree stage (5.17 against 5.81 ns), which
-puts release 1.2 at about 4.8 ns before routing decides it. The branch
-means still spread by about 1.1 ns at the tree stage (4.86 ns for bank
-10 to 5.92 ns for bank 6), which the derate allowance does not cover
-and the repair stages absorb on the paths that cross. Run 23, the
-release run of release 1.2, reads 4.832 ns at the slow corner and
-1.898 ns at the fast corner on its ECO database with the ECO's
-extraction (own clock report), within the budget. Its branch means run
-from 4.223 ns (bank 10) to 5.498 ns (bank 6) at the slow corner and from
-1.687 ns to 2.160 ns at the fast corner, and its registers from 3.924
-to 6.319 ns and from 1.568 to 2.455 ns. Run 34, the layout of release
-1.4, reads 5.339 ns at the slow corner and 2.107 ns at the fast corner
-on the same report, over the budget by 0.339 ns. Its shared gate's
-branch reads 5.853 ns at the slow corner. Run 35, whose macro taps load
-the root tree (section 11.2), reads the mean of clk at 5.695 ns on its
-ECO stage's extraction (the flow's own measure); no own clock report
-has run on it.
+takes it. The 0.45 ns cut brings that mean from 5.81 to 5.43 ns at the tree stage,
+where the wires are estimated from placement, and routing brings it
+about 0.4 to 0.65 ns lower on the extraction. The branch means still
+spread by about 1.1 ns at the tree stage, which the derate allowance
+does not cover and the repair stages absorb on the paths that cross.
+Release 1.2 and release 1.3 read 4.832 ns at the slow corner and
+1.898 ns at the fast corner (own clock report on runs 23 and 26), within the
+budget. Release 1.4's last layout reads 5.682 ns and 2.250 ns (run 37, own
+clock report), over the budget by 0.682 ns. Its tree stage reads
+the mean at 5.75 ns, where release 1.2's read 5.43 ns, and the macro
+taps of section 11.2 load nets of the root tree (review finding F13).
+The miss is open.
 
 The clocks check of sign-off holds every register on a port path within
 0.5 ns of the clock's mean arrival at each corner, and every port budget
@@ -1372,31 +1363,26 @@ the reach of 300 um. A clock pin that finds none there, such as the bus
 FIFO's read-side gate in the south-west corner of the die, takes a
 padded tap up to six times the reach away.
 
-Routing moves port registers against the placement estimate, by -0.20
-to +0.27 ns in run 31, where the largest moves were those of registers
-three buffer levels below a fine-grain gate fed by a leaf buffer with a
-long input wire, so the window at the tree stage is kept well inside the
-clocks check's 0.5 ns. On run 34's ECO database the placement estimate
-put each register's arrival 0.435 ns later than the extraction on
-average, with a spread of 0.12 ns and single registers up to 0.46 ns
-either side of that. Most of the average lies on the clock port's own
-net and is common to every register, but the spread is not, and run 34
-ended with port registers up to 0.686 ns after the mean (own clock
-report). The ECO stage (``flow/scripts/eco.tcl``) therefore takes the
-window again on the extraction: in each repair round and closing check,
-the clock pin of every port register more than 0.3 ns after the mean,
-or the input of the highest buffer or fine-grain gate whose registers
-are all such late port registers, moves to an earlier net of its own
-gated branch within 400 um, or to a buf_4 tap of its own fed from up to
-1200 um away. A group is centred 0.15 ns after the mean, which takes
-less setup from the paths into it than centring on the mean, and the
-old and new nets are routed again with the round's other changes.
-A port register more than 0.4 ns before the mean is delayed towards
-0.2 ns before it by a string of buf_2 that it shares with the other
-early registers of its clock net. The macro gates' second taps of
-section 11.2 load the root tree's nets, and run 35's final database
-read its port registers from 0.473 ns before the mean to 0.680 ns after
-it on the final stage's extraction.
+Routing moves single port registers by up to about 0.4 ns against the
+placement estimate, so the window at the tree stage is kept well inside
+the clocks check's 0.5 ns, and the ECO stage (``flow/scripts/eco.tcl``)
+takes the window again on the extraction: in each repair round and
+closing check, the clock pin of every port register more than 0.3 ns
+after the mean, or the input of the highest buffer or fine-grain gate
+whose registers are all such late port registers, moves to an earlier
+net of its own gated branch within 400 um, or to a buf_4 tap of its own
+fed from up to 1200 um away. A group is centred 0.15 ns after the mean,
+which takes less setup from the paths into it than centring on the
+mean, and the old and new nets are routed again with the round's other
+changes. A port register more than 0.4 ns before the mean is delayed
+towards 0.2 ns before it by a string of buf_2 that it shares with the
+other early registers of its clock net. Before the balance, every
+register whose clock pin reads more than 0.17 ns of slew at the slow
+corner on the extraction gets a buf_4 beside it, shared with such
+registers of its net within 60 um, since a register can hang straight
+on a long net of its branch's tree (four did on run 36's final
+database) and sign-off holds the clock-pin slew to 150 ps at the
+typical corner.
 
 The enable flip-flops of the root gates are ungated registers, clocked
 at the common latency, well after the gates' clock inputs, which sit
@@ -1456,10 +1442,9 @@ at the fast corner. The lead is set twice: when the tree is built, and
 again on the finished tree after its delay strings and port passes
 (``flow/scripts/cts_macro.tcl``), against the interface registers and
 the registers that the macro's outputs reach, whichever come earlier.
-A gate whose lead lies outside 1.2 to 2.0 ns is tapped again there. The
-passes between the two had taken the registers of some banks over a
-nanosecond earlier, and run 34, with the lead set only once, left bank
-11 at -0.127 ns, so that its read path missed setup by 0.008 ns. At the slow corner the hold margin is then
+A gate whose lead lies outside 1.2 to 2.0 ns is tapped again there,
+since the delay strings and port passes between the two steps can take
+a bank's registers over a nanosecond earlier. At the slow corner the hold margin is then
 1.5 + 0.45 - 1.11 - 0.05 = 0.79 ns, and at the fast corner the lead alone
 exceeds 0.42 + 0.05 ns. The lead widens the read path by the same amount,
 and the write side keeps over 6 ns of setup slack. Should the lead not be

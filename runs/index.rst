@@ -37,6 +37,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 33    (13)    ECO          -0.413    -0.815     +0.037   --         --    49,586      --
 34    (14)    ECO          -0.008    -0.008     +0.008   0          0     50,485      --
 35    (15)    ECO          +0.136    0          +0.056   0          0     50,485      --
+36    3cbac5a ECO          +0.136    0          +0.056   0          0     50,485      --
+37    (16)    ECO          +0.039    0          +0.060   0          0     50,485      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -116,6 +118,16 @@ tree and to 29c5ff5 for the ECO stage (``35_release_1_4.rst``). Its
 figures are the ECO stage's last, after its third closing check. Its
 databases were lost before the GDS and views, and no sign-off run was
 made on it.
+
+(16) The ECO stage of a36240d on run 36's final database, with the
+views and ``make signoff`` (``37_release_1_4.rst``). Its figures are
+sign-off's slack group; sign-off failed on routing, drc and electrical.
+
+Run 36 is ``make signoff`` in a clean clone of 3cbac5a, the flow of run
+35, fast-forwarded to 6813bae during detailed routing (records and
+pending list only) (``36_release_1_4.rst``). Its figures are the ECO
+stage's own; sign-off failed on gatesim, routing, drc, clocks and
+electrical.
 
 Run 30 is the same RTL as run 29 in the freeze's outline, ``make
 signoff`` in a clean clone of 3a18972 at 12 threads, stopped in
@@ -240,3 +252,10 @@ Records:
   on the finished tree, the max_length leaf nets and the ECO stage's
   port balance and closing checks, through the ECO stage; its databases
   were lost before its views and sign-off.
+* ``36_release_1_4.rst``: release 1.4's release run repeated from a
+  clean clone, with the clock-pin slew found on its final database and
+  its sign-off run.
+* ``37_release_1_4.rst``: release 1.4's last layout, the ECO stage with
+  the clock slew step on run 36's final database, with its sign-off
+  run, own scripts, clock report and hand-off checks (picture
+  ``37_route.png``).

@@ -10,36 +10,31 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of release 1.4, not signed off (run 34)](runs/34_route.png)
+![Routed layout of release 1.4, not signed off (run 37)](runs/37_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
 release 1.4 after the ECO, fill left out (`make picture
-PICTURE_STAGE=7_eco` on run 34's database). The root clock gates and
+PICTURE_STAGE=7_eco` on run 37's database). The root clock gates and
 their enable logic sit in the centre band.
 
 **Status: release 1.3 is the signed release, and release 1.4, the RTL
-of this revision, is not signed off.** Release 1.3 (run 28, commit
-3d792b8) is signed with its configuration, and its views are built at
-commit 7766321 (see below). Release 1.4's release run is run 35
-(`runs/35_release_1_4.rst`): a clean clone built to placement at
-419a5bd and taken on, stage by stage, to the flow of commit 29c5ff5,
-in the freeze's outline. It mends the three causes of run 34's misses:
-the macro clocks are tapped again on the finished tree (review finding
-F13), the leaf-net pass takes the tree builder's max_length buffers
-(F14), and the ECO stage balances the port registers' clock pins on its
-extraction and repairs after its last reroute (F9, F12). At its second closing check the ECO stage read setup
-+0.136 ns and hold +0.056 ns on its own extraction, with the port
-registers of clk from -0.397 to +0.257 ns of the mean, against -0.008
-ns and 0.686 ns in run 34. The run has not yet reached the hand-off
-views, and no sign-off run has been made on it; `make signoff` in the
-run's folder goes on from its ECO database.
-Every miss of run 34 stands in `signoff/pending` until a whole sign-off
-run of release 1.4 passes. Run 32, the same RTL before the RS-Ack hold
-(commit 1d19dcf), ended SIGNOFF PASS with every own script and hand-off
-check (`runs/32_release_1_4.rst`), and run 34, the first layout of
-release 1.4, ended SIGNOFF FAIL on its slack and clocks groups alone
-(`runs/34_release_1_4.rst`).
+of this revision, is not signed off.** Release 1.3 is run 28, commit
+3d792b8, with its views built at commit 7766321. Release 1.4's last
+finished layout is run 37 (`runs/37_release_1_4.rst`): the ECO stage
+of commit a36240d on the final database of run 36
+(`runs/36_release_1_4.rst`), which `make signoff` had built from the RTL
+in a clean clone of 3cbac5a. Its sign-off run ended SIGNOFF FAIL on
+routing, drc and electrical alone: the ECO stage's last extraction
+dropped the router's patches before the database was written (review
+finding F16, mended in commit 48f1caa, which has no layout yet), the
+GDS has 22 Metal2 width and spacing misses (F18), and one output pin of bank
+10's macro drives 122.5 fF against 64 (F17). Its setup (+0.039 ns),
+hold (+0.060 ns), clocks (port skew 0.373 ns, clock slew 104.7 ps),
+bench, gate-level, equivalence, LVS and power groups passed, as did the
+own scripts, the own clock report and the hand-off checks. Each miss
+stands in `signoff/pending`, with the mean insertion delay of clk,
+5.682 ns at the slow corner against 5.0 ns (section 11.1).
 
 Release 1.4 is laid out as a new run from the RTL, in the outline fixed
 at the freeze, so it keeps the block's footprint (die 3464.16 x 2328.48
@@ -82,9 +77,9 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
 run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4 is
-not in the table, since it is not signed off. Its layouts, runs 34 and
-35, give their figures in their records (`runs/34_release_1_4.rst`,
-`runs/35_release_1_4.rst`).
+not in the table, since it is not signed off. Its layouts, runs 34, 36
+and 37, give their figures in their records (`runs/34_release_1_4.rst`,
+`runs/36_release_1_4.rst`, `runs/37_release_1_4.rst`).
 
 | Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
 |---|---|---|---|---|
@@ -147,11 +142,18 @@ The following are not caught by any check of the project:
   0.12 ns more for a tap), which is not fitted to the extraction; the
   next round's extraction and the closing checks read the result. It
   moves only registers more than 0.3 ns late and delays only those more
-  than 0.4 ns early. The macro taps of the tree stage load nets of the
-  root tree (review finding F13), which made the registers' mean arrival
-  0.11 ns later at the tree stage and the earliest port registers
-  earlier in run 35; its ECO stage reads the mean of clk at 5.695 ns,
-  where run 34's read 5.339 ns by the same measure.
+  than 0.4 ns early. Its direct moves and buf_2 strings can leave a
+  register's clock pin on a long wire: in run 37 the clock slew step
+  buffered five such pins after the first round.
+* The ECO stage's clock slew step reads the slow corner, at 0.17 ns,
+  while sign-off limits the typical corner to 150 ps; the ratio between
+  the two (1.34 to 1.40) was measured on run 36's final database only.
+  The macro gates' clock inputs are not registers and no check reads
+  their slew: up to 678 ps at typical on run 36's final database, on
+  the root-tree nets that the macro taps load (review finding F13).
+* The ECO stage's last check only reports: in run 37 the reroute after
+  the second closing check took setup from +0.178 ns to +0.039 ns on the
+  last extraction, with nothing after it to repair.
 * Equivalence is proved with scan_en low only. The chains are checked by
   the own scan shift simulation, not by sign-off.
 * Five mutants of the RTL's draw survive (sign-off's mutant group on
@@ -174,9 +176,7 @@ The following are not caught by any check of the project:
   two, so the missing cycle is not seen at the output.
 * The RS-Ack hold run checks the hold counters of groups 1 and 3 and a
   steady group 4 only; the counters of groups 0, 2 and 5 are not
-  exercised, and its premise checks rest on seed 1's frame timing. The
-  twelve sign-off runs took 185 s together on a loaded machine, against
-  the 40 s that sign-off notes for them.
+  exercised, and its premise checks rest on seed 1's frame timing.
 * The bank lets a read pass a write completed in its cycle. No read of
   that word can come so early, because the written position reaches the
   read limit five edges later, but the argument rests on the pipeline
@@ -211,11 +211,12 @@ The following are not caught by any check of the project:
   u_xbar_out.channel_a and channel_b, kept by a keep attribute) and 28
   clock buffers that the clock tree passes left without a load; they
   cost area and some power. `make handoff-parasitics` lists them.
-* The testbench's 11 runs took 115 to 152 s together under the sign-off
-  command at the head of main (rtl_simulation_s), depending on the
-  machine's load, against the 40 s that sign-off notes for them. At gate
-  level the lcas run took 17 minutes on the final netlist of run 12, so
-  the configuration triples sign-off's time-outs (patience = 3).
+* The testbench's sign-off runs took 106.4 s together in run 37's
+  sign-off run (rtl_simulation_s), against the 40 s that sign-off notes
+  for them. At gate level the lcas run took 17 minutes on the final
+  netlist of run 12, so the configuration triples sign-off's time-outs
+  (patience = 3); in run 36's sign-off run, which ran at a lower
+  priority beside run 37, it had no verdict after 20 minutes.
 
 ## Tools
 
