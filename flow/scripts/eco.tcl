@@ -74,7 +74,21 @@ proc repair_extracted_electrical {} {
     set name "eco_drive_$::eco_drive_buffers"
     incr ::eco_drive_buffers
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-    $buffer setLocation {*}[$driver getLocation]
+    # The buffer goes at the driving pin, not at the driver's origin: on
+    # a macro the origin is a corner, and run 37's buffer on bank 10's
+    # A_DOUT[13] was legalized about 330 um from the pin, which then
+    # drove 122.5 fF of wire against the macro's limit of 64 fF
+    lassign [$driver getLocation] x y
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$found} {
+          set x $pin_x
+          set y $pin_y
+        }
+      }
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set driver_net [odb::dbNet_create $block "${name}_in"]
     foreach iterm [$driver getITerms] {
