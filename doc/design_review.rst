@@ -1307,12 +1307,14 @@ section 1, and the findings are listed below.
      - Release 1.4's release runs: sign-off's electrical group read
        122.5 fF on g_bank[10].u_bank.u_sram.u_macro/A_DOUT[13] at the
        slow corner in run 37 (at most 64), and 165.6 and 149.7 fF on
-       A_DOUT[13] and A_DOUT[20] of the same macro in run 36. The ECO
-       stage's electrical checks did not repair
-       them.
-     - None yet: the nets were not traced.
+       A_DOUT[13] and A_DOUT[20] of the same macro in run 36. In run
+       37 the pin drives eco_drive_15, the buf_8 that the ECO stage's
+       extracted electrical repair put on its net: the repair placed it
+       at the driver's origin, the macro's corner, and legalization
+       left it about 330 um from the pin, with 102 fF of wire between.
+     - The buffer goes at the driving pin's position (commit dd6428e).
      - sign-off electrical
-     - open
+     - open: no layout has been made with commit dd6428e
    * - F18
      - M
      - Release 1.4's release runs: sign-off's drc group read 8 M2.a

@@ -103,8 +103,14 @@ The electrical miss is the same at every corner and in both modes. The
 routing check's note names the cause of its minimum-area misses: the ECO
 stage's last closing check extracted parasitics after the last reroute
 and before the database was written (review finding F16), which commit
-48f1caa mends; no layout has been made with it. The DRC misses and the
-capacitance miss were not traced (F17, F18). Each stands in
+48f1caa mends; no layout has been made with it. The DRC misses were
+not traced (F18). The capacitance miss was traced after the run: the
+pin drives eco_drive_15, a buf_8 that the ECO stage's extracted
+electrical repair placed at the macro's origin, a corner of the macro,
+and that legalization left at (2302, 1289) um, about 330 um from the pin
+at (2475, 1618) um, with 102 fF of wire between (an OpenSTA session on
+the ECO database and its extraction). Commit dd6428e places such a
+buffer at the driving pin (F17); no layout has been made with it. Each stands in
 ``signoff/pending``. The record group wrote 23 figures to
 ``runs/signoff.csv`` in the run's clone; they are not taken into the
 repository, since the layout is not signed off.
@@ -167,7 +173,7 @@ after the ECO, fill left out.
 
 * The endpoint of the +0.039 ns of the ECO stage's last extraction was
   not listed.
-* The nets of the electrical and DRC misses were not traced.
+* The shapes of the DRC misses were not traced.
 * No ``--release`` run was made.
 * The ratio between the slow corner's clock-pin slew, which the step
   reads, and the typical corner's, which sign-off limits, was measured

@@ -29,7 +29,9 @@ routing, drc and electrical alone: the ECO stage's last extraction
 dropped the router's patches before the database was written (review
 finding F16, mended in commit 48f1caa, which has no layout yet), the
 GDS has 22 Metal2 width and spacing misses (F18), and one output pin of bank
-10's macro drives 122.5 fF against 64 (F17). Its setup (+0.039 ns),
+10's macro drives 122.5 fF against 64, through the wire to a repair
+buffer that the ECO stage placed at the macro's corner (F17, mended in
+commit dd6428e, no layout yet). Its setup (+0.039 ns),
 hold (+0.060 ns), clocks (port skew 0.373 ns, clock slew 104.7 ps),
 bench, gate-level, equivalence, LVS and power groups passed, as did the
 own scripts, the own clock report and the hand-off checks. Each miss
