@@ -175,6 +175,13 @@ after the ECO, fill left out.
   not listed.
 * The shapes of the DRC misses were not traced.
 * No ``--release`` run was made.
+* A trial outside the repository ran the detailed router once more, at
+  12 threads, on a copy of run 37's ECO database, to write its patches
+  again without a new ECO stage. It stopped after pin access and track
+  assignment with DRT-1010 (unsupported non-orthogonal wires on Metal3,
+  on out_data[8] and out_data[50] at the east edge), so the mend of
+  review finding F16 needs a new ECO stage; no sign-off group ran on
+  the trial.
 * The ratio between the slow corner's clock-pin slew, which the step
   reads, and the typical corner's, which sign-off limits, was measured
   on run 36's final database only (1.34 to 1.40).
