@@ -1322,7 +1322,10 @@ section 1, and the findings are listed below.
        37's GDS, most at y = 1617.6 to 1617.9 um, and 6 and 12 at the
        same first places in run 36's. One lies at a Metal2 spacing miss
        of the routing check, at (591.3, 1159.0) um.
-     - None yet: the shapes were not traced, and whether the lost
-       patches of F16 cause them is not known.
+     - None yet. The DRC report's edge pairs are Metal2 slivers 0.02
+       to 0.03 um wide on the lower edge of macro pins (y = 1617.75 and
+       532.89 um) and a few notches in the routing; run 34, whose
+       database kept the router's patches, passed drc. Whether the
+       lost patches of F16 cause them is not known.
      - sign-off drc
      - open
