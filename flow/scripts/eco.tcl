@@ -571,6 +571,38 @@ proc legalize_changed {before} {
   }
 }
 
+# Overflowed gcells in a congestion report, one 'violation type:' line
+# each; no report means that the global route ended without overflow.
+proc overflow_places {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The global router marks every guide through an overflowed gcell, and the
+# detailed router refuses such guides (DRT-0352). They are written again
+# unmarked, as at the route stage.
+proc unmark_congested_guides {} {
+  set remarked 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr remarked
+    }
+  }
+  return $remarked
+}
+
 # The nets of every new, resized or moved cell lose their wires and are
 # routed again after 'global_route -start_incremental' has been given
 # before the changes. The router keeps every other net's wires and routes
@@ -613,7 +645,21 @@ proc reroute_changed {before label} {
   }
   puts "$label: $added cells added, $changed resized or moved, $clock_nets clock nets of moved pins, [dict size $touched] nets to reroute"
 
-  global_route -end_incremental
+  # The incremental global route may end with overflow where the new nets
+  # meet routes that it does not move: it then writes the overflowed
+  # gcells, with the nets through them, to a report of this reroute, and
+  # the detailed router takes its guides as the route stage's do. What
+  # the detailed router leaves is in 7_eco_drc.rpt and in sign-off's
+  # routing and drc checks.
+  set slug [string map {" " _} [string tolower $label]]
+  set report [file join $::env(FLOW_REPORTS) 7_eco_congestion_$slug.rpt]
+  file delete $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  set places [overflow_places $report]
+  if {$places} {
+    puts "$label: $places overflow places after the incremental global route, in [file tail $report]"
+    puts "$label: guides written again unmarked: [unmark_congested_guides]"
+  }
   detailed_route {*}$::route_options
   puts [format "%s: rerouted in %.1f minutes" $label [expr {([clock seconds] - $start) / 60.0}]]
 }
