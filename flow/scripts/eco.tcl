@@ -75,9 +75,8 @@ proc repair_extracted_electrical {} {
     incr ::eco_drive_buffers
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
     # The buffer goes at the driving pin, not at the driver's origin: on
-    # a macro the origin is a corner, and run 37's buffer on bank 10's
-    # A_DOUT[13] was legalized about 330 um from the pin, which then
-    # drove 122.5 fF of wire against the macro's limit of 64 fF
+    # a macro the origin is a corner, hundreds of um from an output pin,
+    # and the wire to a buffer there alone is over the macro's 64 fF
     lassign [$driver getLocation] x y
     foreach iterm [$driver getITerms] {
       if {[$iterm getNet] eq $net && [$iterm isOutputSignal]} {
@@ -795,12 +794,10 @@ repair_route_antennas
 # port registers' clock pins where they miss, with only the changed nets
 # routed again.
 # extract_parasitics drops the router's patches from every wire, and the
-# database keeps the loss unless the router runs after it. Run 37's last
-# closing check extracted after the last reroute, and sign-off's routing
-# check then counted 15,677 Metal2 minimum-area misses. The check after
-# the last repair therefore reads the stage's own extraction after the
-# database is written, and a check that finds nothing to repair routes
-# once more, as every reroute after an extraction did in run 34.
+# database keeps the loss unless the router runs after it, which sign-off's
+# routing check counts as minimum-area misses. The check after the last
+# repair therefore reads the stage's own extraction after the database
+# is written, and a check that finds nothing to repair routes once more.
 set eco_extracted_last 0
 for {set close 1} {1} {incr close} {
   if {$close > $::env(ECO_CLOSE_ROUNDS)} {
