@@ -570,36 +570,36 @@ proc legalize_changed {before} {
   }
 }
 
-# Overflowed gcells in a congestion report, one 'violation type:' line
-# each; no report means that the global route ended without overflow.
-proc overflow_places {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
-# The global router marks every guide through an overflowed gcell, and the
-# detailed router refuses such guides (DRT-0352). They are written again
-# unmarked, as at the route stage.
-proc unmark_congested_guides {} {
-  set remarked 0
+# The global router marks every guide that runs through an overflowed
+# gcell. The marked guides of the design, the nets that own them and the
+# box round them tell where an incremental global route overflowed.
+proc congested_guides {} {
+  set count 0
+  set nets {}
+  set box {}
   foreach net [[ord::get_db_block] getNets] {
+    set marked 0
     foreach guide [$net getGuides] {
       if {![$guide isCongested]} {
         continue
       }
-      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-      $copy setIsJumper [$guide isJumper]
-      odb::dbGuide_destroy $guide
-      incr remarked
+      incr count
+      incr marked
+      set rect [$guide getBox]
+      set corners [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {$box eq {}} {
+        set box $corners
+      } else {
+        lassign $box x0 y0 x1 y1
+        lassign $corners a0 b0 a1 b1
+        set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+      }
+    }
+    if {$marked} {
+      lappend nets [$net getName]
     }
   }
-  return $remarked
+  return [list $count $nets $box]
 }
 
 # The nets of every new, resized or moved cell lose their wires and are
@@ -615,6 +615,8 @@ proc reroute_changed {before label} {
   set touched [dict create]
   set added 0
   set changed 0
+  set added_masters [dict create]
+  set added_names {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -624,6 +626,9 @@ proc reroute_changed {before label} {
       incr changed
     } else {
       incr added
+      dict incr added_masters [[$inst getMaster] getName]
+      lassign [$inst getLocation] x y
+      lappend added_names $name [format "(%.1f, %.1f) %s" [microns $x] [microns $y] [$inst getPlacementStatus]]
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -643,23 +648,35 @@ proc reroute_changed {before label} {
     }
   }
   puts "$label: $added cells added, $changed resized or moved, $clock_nets clock nets of moved pins, [dict size $touched] nets to reroute"
+  puts "$label: added by master: [lsort -stride 2 -index 0 $added_masters]"
+  if {$added <= 60} {
+    foreach {name place} $added_names {
+      puts "$label: added $name at $place um"
+    }
+  }
 
   # The incremental global route may end with overflow where the new nets
-  # meet routes that it does not move: it then writes the overflowed
-  # gcells, with the nets through them, to a report of this reroute, and
-  # the detailed router takes its guides as the route stage's do. What
-  # the detailed router leaves is in 7_eco_drc.rpt and in sign-off's
-  # routing and drc checks.
-  set slug [string map {" " _} [string tolower $label]]
-  set report [file join $::env(FLOW_REPORTS) 7_eco_congestion_$slug.rpt]
-  file delete $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set places [overflow_places $report]
-  if {$places} {
-    puts "$label: $places overflow places after the incremental global route, in [file tail $report]"
-    puts "$label: guides written again unmarked: [unmark_congested_guides]"
+  # meet routes that it does not move (GRT-0115 in the log). The detailed
+  # router then routes the nets on their guides, as the route stage's does
+  # after its congestion iterations, and what it cannot mend stays in
+  # 7_eco_drc.rpt and in sign-off's routing and drc checks. The guides
+  # marked congested are counted here, with their nets and the box round
+  # them.
+  global_route -end_incremental -allow_congestion
+  lassign [congested_guides] count nets box
+  if {$count} {
+    lassign $box x0 y0 x1 y1
+    puts [format "%s: %d guides marked congested on %d nets (%s%s), within (%.1f, %.1f) to (%.1f, %.1f) um" \
+      $label $count [llength $nets] [join [lrange $nets 0 4] ", "] [expr {[llength $nets] > 5 ? ", ..." : ""}] \
+      [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  } else {
+    puts "$label: no guide marked congested"
   }
-  detailed_route {*}$::route_options
+  # A router stop leaves the database as it stood, for its cause
+  if {[catch {detailed_route {*}$::route_options} message]} {
+    write_db [file join $::env(FLOW_RESULTS) 7_eco_failed.odb]
+    error "$label: $message"
+  }
   puts [format "%s: rerouted in %.1f minutes" $label [expr {([clock seconds] - $start) / 60.0}]]
 }
 
@@ -798,6 +815,8 @@ repair_route_antennas
 # routing check counts as minimum-area misses. The check after the last
 # repair therefore reads the stage's own extraction after the database
 # is written, and a check that finds nothing to repair routes once more.
+# The routed database before the closing checks
+write_db [file join $::env(FLOW_RESULTS) 7_eco_closing.odb]
 set eco_extracted_last 0
 for {set close 1} {1} {incr close} {
   if {$close > $::env(ECO_CLOSE_ROUNDS)} {
