@@ -1046,8 +1046,8 @@ freeze's outline showed, F10 a further cause of idle cycles in a burst
 that a drain test found, and F11 an RS-Ack that could toggle twice
 within a multiframe. F12 is a fault of the ECO stage, and F13 and F14
 faults of the clock tree stage, that release 1.4's first layout (run
-34) showed, and F15 to F18 faults that release 1.4's release runs
-(runs 36 and 37) showed. Each RTL fault has a testbench run that fails on the RTL
+34) showed, and F15 to F19 faults that release 1.4's release runs
+(runs 36, 37 and 39) showed, and F20 a gap of the testbench. Each RTL fault has a testbench run that fails on the RTL
 before its mend and passes after it, and release 1.4 lays the mends out
 as a new run from the RTL (runs 36 and 37). Severity is as in
 section 1, and the findings are listed below.
@@ -1328,4 +1328,32 @@ section 1, and the findings are listed below.
        database kept the router's patches, passed drc. Whether the
        lost patches of F16 cause them is not known.
      - sign-off drc
+     - open; run 39's trials read back wires of a saved routed database
+       as non-orthogonal (DRT-1010) at the same lower edges of macro
+       pins, y = 532.89 and 1617.75 um
+   * - F19
+     - S
+     - ``make signoff`` at the head of the tree (run 39): the ECO stage's
+       first closing check adds 48 hold delay cells, their incremental
+       global route ends with an overflow of 9, and the stage stops,
+       with GRT-0116 before commit 7b161ad and with DRT-0206 in the
+       detailed router after it. No view or sign-off run follows.
+     - None yet. A full global route after the incremental one ended
+       with no overflow on the database before the closing checks, but
+       the detailed router could not run on that saved database
+       (DRT-1010), so the mend is not shown.
+     - the ECO stage's log; ``make signoff``
      - open
+   * - F20
+     - M
+     - The testbench asserted rst_n only between AHB transfers, so a
+       register of the AHB slave that kept its value over a reset that
+       falls in a wait state was not seen at the ports (ddc_regs.sv
+       with the reset of wait_state removed passed every test).
+     - The reset test asserts rst_n in the wait state of a read of ID
+       and reads ID in the first cycle after rst_n rises (commit
+       7afb94c).
+     - +test=reset
+     - closed: +test=reset fails on that RTL ("hreadyout 1 then 1,
+       expected exactly one wait state") and passes on this revision's
+       at seeds 1 to 5

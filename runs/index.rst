@@ -39,6 +39,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 35    (15)    ECO          +0.136    0          +0.056   0          0     50,485      --
 36    3cbac5a ECO          +0.136    0          +0.056   0          0     50,485      --
 37    (16)    ECO          +0.039    0          +0.060   0          0     50,485      --
+39    (17)    ECO          -0.372    -1.261     -0.059   9          --    50,485      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -122,6 +123,12 @@ made on it.
 (16) The ECO stage of a36240d on run 36's final database, with the
 views and ``make signoff`` (``37_release_1_4.rst``). Its figures are
 sign-off's slack group; sign-off failed on routing, drc and electrical.
+
+(17) ``make handoff`` from a clean clone of 57c73f0, with the ECO stage
+of 1e8e66b and of the commit after it (``39_release_1_4.rst``). Its figures
+are the ECO stage's first closing check, before repair; the overflow
+is that of the closing check's incremental global route, after which
+the detailed router stopped with DRT-0206. No views or sign-off.
 
 Run 36 is ``make signoff`` in a clean clone of 3cbac5a, the flow of run
 35, fast-forwarded to 6813bae during detailed routing (records and
@@ -259,3 +266,6 @@ Records:
   the clock slew step on run 36's final database, with its sign-off
   run, own scripts, clock report and hand-off checks (picture
   ``37_route.png``).
+* ``39_release_1_4.rst``: release 1.4's ECO stage at the head of the
+  tree, stopped in its first closing check, with trials on the database
+  before the closing checks.

@@ -38,6 +38,14 @@ own scripts, the own clock report and the hand-off checks. Each miss
 stands in `signoff/pending`, with the mean insertion delay of clk,
 5.682 ns at the slow corner against 5.0 ns (section 11.1).
 
+At the head of the tree `make signoff` does not reach sign-off:
+the ECO stage stops in its first closing check, where the incremental
+global route of 48 hold delay cells ends with an overflow of 9 and the
+detailed router then stops with DRT-0206 (run 39,
+`runs/39_release_1_4.rst`; review finding F19). Until that is mended
+no view of this revision is built, and the misses of run 37 above are
+the last sign-off figures of release 1.4.
+
 Release 1.4 is laid out as a new run from the RTL, in the outline fixed
 at the freeze, so it keeps the block's footprint (die 3464.16 x 2328.48
 um). It mends seven faults of release 1.3 (section 7 of
