@@ -9,7 +9,7 @@ FLOW_DIR            ?= build/flow
 export FLOW_THREADS ?= 12
 export FLOW_RESULTS  = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/vcat_ddc/base
 export FLOW_REPORTS  = $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/vcat_ddc/base
-FLOW_LOGS            = $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/vcat_ddc/base
+export FLOW_LOGS     = $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/vcat_ddc/base
 export PLATFORM_DIR
 
 OPENROAD     = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
@@ -321,7 +321,7 @@ export ECO_CLOSE_HOLD   ?= 0.01
 export ECO_CLOCK_SLEW       ?= 0.17
 export ECO_CLOCK_SLEW_REACH ?= 60
 
-$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl $(STAGE_COMMON)
+$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON)
 	$(call stage,7_eco,eco)
 
 $(FLOW_ECO)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.odb

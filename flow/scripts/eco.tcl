@@ -705,6 +705,27 @@ proc reload_parasitics {spef_files} {
   }
 }
 
+# The routing is extracted from a copy of the database in a session of
+# its own (eco_extract.tcl): extract_parasitics drops the router's patches
+# from every wire that it reads, and this session's wires are repaired and
+# routed again afterwards. A failed extraction stops the stage.
+proc extract_apart {spef} {
+  set copy [file rootname $spef]_extract.odb
+  set log [file join $::env(FLOW_LOGS) 7_eco_[file tail [file rootname $spef]].log]
+  file delete -force $spef
+  write_db $copy
+  set start [clock seconds]
+  set ::env(ECO_EXTRACT_DB) $copy
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    [file join $::flow_scripts eco_extract.tcl] >& $log
+  if {![file exists $spef]} {
+    error "extraction wrote no [file tail $spef] (see [file tail $log])"
+  }
+  file delete $copy
+  puts [format "Extracted %s apart in %.1f minutes" [file tail $spef] [expr {([clock seconds] - $start) / 60.0}]]
+}
+
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
 set repair_limits {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
@@ -714,9 +735,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$round == 1} {
     lappend spef_files $::env(ECO_SPEF)
   } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set round_spef [file join $::env(FLOW_RESULTS) 7_eco_round$round.spef]
-    write_spef $round_spef
+    extract_apart $round_spef
     set spef_files [list $round_spef]
   }
   estimate_parasitics -placement
@@ -782,9 +802,8 @@ repair_route_antennas
 # (at most 300) from routing that no stage had checked. Nets over get
 # their drivers sized up or buffered, and only those nets are rerouted.
 for {set check 1} {$check <= $::env(ECO_CHECK_ROUNDS)} {incr check} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set check_spef [file join $::env(FLOW_RESULTS) 7_eco_check$check.spef]
-  write_spef $check_spef
+  extract_apart $check_spef
   estimate_parasitics -placement
   read_spef_corners $check_spef $::env(ECO_CHECK_MARGIN)
   report_stage_slack "Electrical check $check, extracted with margin $::env(ECO_CHECK_MARGIN)"
@@ -809,22 +828,19 @@ repair_route_antennas
 # them. Each closing check reads the last routing's own extraction, at
 # sign-off's scaling, and repairs setup, hold, electrical limits and the
 # port registers' clock pins where they miss, with only the changed nets
-# routed again.
-# extract_parasitics drops the router's patches from every wire, and the
-# database keeps the loss unless the router runs after it, which sign-off's
-# routing check counts as minimum-area misses. The check after the last
-# repair therefore reads the stage's own extraction after the database
-# is written, and a check that finds nothing to repair routes once more.
+# routed again. Every extraction is made apart (extract_apart), so the
+# wires of this session keep the router's patches, and the routing after
+# the last check is the database's. Where the last check repairs, its
+# routing is read only by the stage's own extraction after the database
+# is written.
 # The routed database before the closing checks
 write_db [file join $::env(FLOW_RESULTS) 7_eco_closing.odb]
-set eco_extracted_last 0
 for {set close 1} {1} {incr close} {
   if {$close > $::env(ECO_CLOSE_ROUNDS)} {
     break
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set close_spef [file join $::env(FLOW_RESULTS) 7_eco_close$close.spef]
-  write_spef $close_spef
+  extract_apart $close_spef
   estimate_parasitics -placement
   read_spef_corners $close_spef
   report_stage_slack "Closing check $close"
@@ -841,7 +857,6 @@ for {set close 1} {1} {incr close} {
   if {$setup >= $::env(ECO_CLOSE_SETUP) && $hold >= $::env(ECO_CLOSE_HOLD) && !$moved && !$electrical} {
     global_route -end_incremental
     puts [format "Closing check %d: setup %.4f ns, hold %.4f ns, nothing to repair" $close $setup $hold]
-    set eco_extracted_last 1
     break
   }
   if {$moved || $electrical} {
@@ -853,9 +868,6 @@ for {set close 1} {1} {incr close} {
   legalize_changed $before
   reroute_changed $before "Closing check $close"
   repair_route_antennas
-}
-if {$eco_extracted_last} {
-  detailed_route {*}$::route_options
 }
 check_antennas -report_file [file join $::env(FLOW_REPORTS) 7_eco_antenna.rpt]
 
