@@ -321,7 +321,14 @@ export ECO_CLOSE_HOLD   ?= 0.01
 export ECO_CLOCK_SLEW       ?= 0.17
 export ECO_CLOCK_SLEW_REACH ?= 60
 
-$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON)
+# The ECO stage's two sessions (ECO_PART in eco.tcl): repair rounds and
+# electrical checks, then the closing checks and the views
+$(FLOW_RESULTS)/7_eco_closing.odb: export ECO_PART = repair
+$(FLOW_RESULTS)/7_eco_closing.odb: $(FLOW_FINAL)/vcat_ddc.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON)
+	$(call stage,7_eco_repair,eco)
+
+$(FLOW_ECO)/vcat_ddc.odb: export ECO_PART = close
+$(FLOW_ECO)/vcat_ddc.odb: $(FLOW_RESULTS)/7_eco_closing.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON)
 	$(call stage,7_eco,eco)
 
 $(FLOW_ECO)/vcat_ddc.gds: $(FLOW_ECO)/vcat_ddc.odb

@@ -4,7 +4,19 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_db [file join $::env(FLOW_FINAL) vcat_ddc.odb]
+# The stage runs as two OpenROAD sessions. ECO_PART "repair" reads the
+# final database, runs the repair rounds and the electrical checks, and
+# writes 7_eco_closing.odb; ECO_PART "close" reads that database in a
+# session of its own, runs the closing checks and writes the ECO views.
+# In the session that had routed the rounds and checks, the detailed
+# route of the first closing check's hold cells stopped with DRT-0206
+# (nets with a pin not reached); in a new session on the written
+# database the same repair routed with no violation.
+switch -- $::env(ECO_PART) {
+  repair  { read_db [file join $::env(FLOW_FINAL) vcat_ddc.odb] }
+  close   { read_db [file join $::env(FLOW_RESULTS) 7_eco_closing.odb] }
+  default { error "ECO_PART is $::env(ECO_PART), not repair or close" }
+}
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 set ::clock_tree_built 1
@@ -711,7 +723,7 @@ proc reload_parasitics {spef_files} {
 # routed again afterwards. A failed extraction stops the stage.
 proc extract_apart {spef} {
   set copy [file rootname $spef]_extract.odb
-  set log [file join $::env(FLOW_LOGS) 7_eco_[file tail [file rootname $spef]].log]
+  set log [file join $::env(FLOW_LOGS) [file tail [file rootname $spef]]_extract.log]
   file delete -force $spef
   write_db $copy
   set start [clock seconds]
@@ -726,97 +738,122 @@ proc extract_apart {spef} {
   puts [format "Extracted %s apart in %.1f minutes" [file tail $spef] [expr {([clock seconds] - $start) / 60.0}]]
 }
 
+# The closing session numbers the cells that it adds on from the names
+# that the repair session left in the database
+proc next_index {prefix} {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\\d+)" [$inst getName] -> index] && $index >= $next} {
+      set next [expr {$index + 1}]
+    }
+  }
+  return $next
+}
+if {$::env(ECO_PART) eq "close"} {
+  set eco_drive_buffers [next_index eco_drive_]
+  set eco_slew_buffers  [next_index eco_slewbuf_]
+  set eco_port_taps     [next_index eco_porttap_]
+  set eco_port_strings  [next_index eco_portdelay_]
+}
+
 # Repair only adds and resizes cells. Removed buffers, clones and swapped
 # pins would change nets that no new or resized cell touches.
 set repair_limits {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set spef_files {}
-  if {$round == 1} {
-    lappend spef_files $::env(ECO_SPEF)
-  } else {
-    set round_spef [file join $::env(FLOW_RESULTS) 7_eco_round$round.spef]
-    extract_apart $round_spef
-    set spef_files [list $round_spef]
-  }
-  estimate_parasitics -placement
-  foreach spef $spef_files {
-    read_spef_corners $spef
-  }
+if {$::env(ECO_PART) eq "repair"} {
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set spef_files {}
+    if {$round == 1} {
+      lappend spef_files $::env(ECO_SPEF)
+    } else {
+      set round_spef [file join $::env(FLOW_RESULTS) 7_eco_round$round.spef]
+      extract_apart $round_spef
+      set spef_files [list $round_spef]
+    }
+    estimate_parasitics -placement
+    foreach spef $spef_files {
+      read_spef_corners $spef
+    }
 
-  # The port budgets count from the register nearest the mean clock
-  # arrival, which the SDC picks as it is read, so it is read over the
-  # first round's extraction as sign-off reads it. Read before any
-  # parasitics, it took a register that left a port setup miss of
-  # 0.016 ns and rst_n recovery misses of 0.107 ns unseen (run 15).
-  if {$round == 1} {
-    read_sdc $::env(SDC_FILE)
-  }
-  report_stage_slack "Round $round, before repair"
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which the SDC picks as it is read, so it is read over the
+    # first round's extraction as sign-off reads it. Read before any
+    # parasitics, it took a register that left a port setup miss of
+    # 0.016 ns and rst_n recovery misses of 0.107 ns unseen (run 15).
+    if {$round == 1} {
+      read_sdc $::env(SDC_FILE)
+    }
+    report_stage_slack "Round $round, before repair"
 
-  set before [instance_state]
+    set before [instance_state]
 
-  global_route -start_incremental
-  if {[repair_clock_slew "Round $round, clock slew"]} {
-    reload_parasitics $spef_files
-  }
-  if {[balance_port_clocks "Round $round, port clocks"]} {
-    reload_parasitics $spef_files
-  }
-
-  # Legalizing moved new cells up to 266 um from where repair sized them
-  # (run 08), so each round repairs and legalizes twice before routing,
-  # the second time with the legalized cells' nets estimated again
-  foreach pass {1 2} {
-    # Slew and capacitance keep a margin for the slow corner's maximum RC,
-    # which is about 11% above the nominal extraction. The test pins are
-    # freed as at the other stages.
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    if {[repair_extracted_electrical]} {
+    global_route -start_incremental
+    if {[repair_clock_slew "Round $round, clock slew"]} {
       reload_parasitics $spef_files
     }
-    report_stage_slack "Round $round, pass $pass, after electrical repair"
+    if {[balance_port_clocks "Round $round, port clocks"]} {
+      reload_parasitics $spef_files
+    }
 
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
-    report_stage_slack "Round $round, pass $pass, after timing repair"
+    # Legalizing moved new cells up to 266 um from where repair sized them
+    # (run 08), so each round repairs and legalizes twice before routing,
+    # the second time with the legalized cells' nets estimated again
+    foreach pass {1 2} {
+      # Slew and capacitance keep a margin for the slow corner's maximum RC,
+      # which is about 11% above the nominal extraction. The test pins are
+      # freed as at the other stages.
+      unset_case_analysis [get_ports {scan_en test_mode}]
+      repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
+      if {[repair_extracted_electrical]} {
+        reload_parasitics $spef_files
+      }
+      report_stage_slack "Round $round, pass $pass, after electrical repair"
 
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(SETUP_REPAIR_PASSES) {*}$repair_limits
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_limits
+      report_stage_slack "Round $round, pass $pass, after timing repair"
+
+      legalize_changed $before
+      report_stage_slack "Round $round, pass $pass, legalized"
+    }
+
+    reroute_changed $before "ECO round $round"
+  }
+
+  repair_route_antennas
+
+  # ---------------------------------------------------------------
+  # Electrical check of the last routing
+  # ---------------------------------------------------------------
+
+  # The last round's routing is checked against its own extraction, read
+  # with ECO_CHECK_MARGIN over sign-off's scaling, so that what a reroute
+  # adds stays under the limits. Run 15 left two pins at 303.6 and 305.6 fF
+  # (at most 300) from routing that no stage had checked. Nets over get
+  # their drivers sized up or buffered, and only those nets are rerouted.
+  for {set check 1} {$check <= $::env(ECO_CHECK_ROUNDS)} {incr check} {
+    set check_spef [file join $::env(FLOW_RESULTS) 7_eco_check$check.spef]
+    extract_apart $check_spef
+    estimate_parasitics -placement
+    read_spef_corners $check_spef $::env(ECO_CHECK_MARGIN)
+    report_stage_slack "Electrical check $check, extracted with margin $::env(ECO_CHECK_MARGIN)"
+    set before [instance_state]
+    global_route -start_incremental
+    if {![repair_extracted_electrical]} {
+      global_route -end_incremental
+      break
+    }
     legalize_changed $before
-    report_stage_slack "Round $round, pass $pass, legalized"
+    reroute_changed $before "Electrical check $check"
   }
+  repair_route_antennas
 
-  reroute_changed $before "ECO round $round"
+  # The routed database before the closing checks, which the closing
+  # session reads
+  write_db [file join $::env(FLOW_RESULTS) 7_eco_closing.odb]
+  exit
 }
-
-repair_route_antennas
-
-# ---------------------------------------------------------------
-# Electrical check of the last routing
-# ---------------------------------------------------------------
-
-# The last round's routing is checked against its own extraction, read
-# with ECO_CHECK_MARGIN over sign-off's scaling, so that what a reroute
-# adds stays under the limits. Run 15 left two pins at 303.6 and 305.6 fF
-# (at most 300) from routing that no stage had checked. Nets over get
-# their drivers sized up or buffered, and only those nets are rerouted.
-for {set check 1} {$check <= $::env(ECO_CHECK_ROUNDS)} {incr check} {
-  set check_spef [file join $::env(FLOW_RESULTS) 7_eco_check$check.spef]
-  extract_apart $check_spef
-  estimate_parasitics -placement
-  read_spef_corners $check_spef $::env(ECO_CHECK_MARGIN)
-  report_stage_slack "Electrical check $check, extracted with margin $::env(ECO_CHECK_MARGIN)"
-  set before [instance_state]
-  global_route -start_incremental
-  if {![repair_extracted_electrical]} {
-    global_route -end_incremental
-    break
-  }
-  legalize_changed $before
-  reroute_changed $before "Electrical check $check"
-}
-repair_route_antennas
 
 # ---------------------------------------------------------------
 # Closing checks of the last routing
@@ -833,8 +870,6 @@ repair_route_antennas
 # the last check is the database's. Where the last check repairs, its
 # routing is read only by the stage's own extraction after the database
 # is written.
-# The routed database before the closing checks
-write_db [file join $::env(FLOW_RESULTS) 7_eco_closing.odb]
 for {set close 1} {1} {incr close} {
   if {$close > $::env(ECO_CLOSE_ROUNDS)} {
     break
@@ -843,6 +878,12 @@ for {set close 1} {1} {incr close} {
   extract_apart $close_spef
   estimate_parasitics -placement
   read_spef_corners $close_spef
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which the SDC picks as it is read: it is read over the first
+  # check's extraction, as sign-off reads it over its own
+  if {$close == 1} {
+    read_sdc $::env(SDC_FILE)
+  }
   report_stage_slack "Closing check $close"
   set setup [sta::worst_slack -max -corner slow]
   set hold  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
