@@ -1049,7 +1049,7 @@ faults of the clock tree stage, that release 1.4's first layout (run
 34) showed, and F15 to F19 faults that release 1.4's release runs
 (runs 36, 37 and 39) showed, and F20 a gap of the testbench. Each RTL fault has a testbench run that fails on the RTL
 before its mend and passes after it, and release 1.4 lays the mends out
-as a new run from the RTL (runs 36 and 37). Severity is as in
+as a new run from the RTL (run 41, not yet signed off). Severity is as in
 section 1, and the findings are listed below.
 
 .. list-table::
@@ -1073,7 +1073,7 @@ section 1, and the findings are listed below.
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+     - +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1085,7 +1085,7 @@ section 1, and the findings are listed below.
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - open for the layout. +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+     - +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1095,7 +1095,7 @@ section 1, and the findings are listed below.
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - open for the layout. +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+     - +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1105,7 +1105,7 @@ section 1, and the findings are listed below.
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - open for the layout. +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+     - +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1115,7 +1115,7 @@ section 1, and the findings are listed below.
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+     - +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1142,10 +1142,8 @@ section 1, and the findings are listed below.
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - open for the layout. Run 37's sign-off passed the shift mode (hold
-       +0.0596 ns at the fast corner) and the hand-off check, and run 36's
-       tree stage found no shift hold miss to repair; release 1.4 is not
-       signed off (Specification, section 10.4)
+     - open until release 1.4 is signed off (run 41's sign-off run had no
+       verdict)
    * - F9
      - S
      - Release 1.4 in the freeze's outline (run 30): the register file's
@@ -1175,10 +1173,8 @@ section 1, and the findings are listed below.
        before it (commits bce9a12 and 27b802d).
      - sign-off clocks (port skew at slow, typical and fast), the port
        step's pass lines, own clock report
-     - closed for the window by run 37: sign-off's clocks group passed with a
-       port skew of 0.373 ns, the ECO stage's last check read the port
-       registers of clk from -0.392 to +0.269 ns of the mean, and the own
-       clock report reads 0.392 ns at the slow corner
+     - open until release 1.4 is signed off: the own clock report on run
+       41's ECO database reads a deviation of 0.396 ns at the slow corner
    * - F10
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: the scheduler
@@ -1193,9 +1189,9 @@ section 1, and the findings are listed below.
        register, so a grant is judged against the read limit of its own
        cycle and no cycle is lost.
      - +test=drain in make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - open for the layout. +test=drain fails on the RTL before the mend at
+     - +test=drain fails on the RTL before the mend at
        STAGE_DEPTH 2 (3 of 6022 rounds after idle cycles that no pause
-       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F11
      - S
      - LCAS group 1 with timeslot 9 (NORM) 0.76 ms behind timeslots 3
@@ -1211,7 +1207,7 @@ section 1, and the findings are listed below.
        first evaluation after it (Specification, section 4.5).
      - +test=rs_ack_hold, and a check in every testbench run that two
        toggles of a group lie at least a multiframe apart
-     - open for the layout. +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; run 37, release 1.4's last layout, passed sign-off's bench, gate-level and slack groups and failed on routing, drc and electrical, so release 1.4 is not signed off (Specification, section 10.4)
+     - +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
    * - F12
      - M
      - Release 1.4's layout (run 34): the ECO stage's second repair round
@@ -1226,10 +1222,9 @@ section 1, and the findings are listed below.
        clock pins, rerouting only the changed nets, and a last check
        reports (commit bce9a12). The endpoint itself came from F13.
      - sign-off slack, the ECO stage's closing check lines
-     - closed for setup and hold by run 37: the closing checks repaired
-       -0.008 ns of setup and -0.053 ns of hold, and sign-off's slack group
-       passed at +0.0388 ns and +0.0596 ns. The last check's extraction
-       dropped the router's patches (F16)
+     - open until release 1.4 is signed off: run 41's closing checks
+       repaired -0.372 ns of setup and -0.059 ns of hold, and its last
+       extraction reads setup +0.168 ns and hold +0.068 ns
    * - F13
      - M
      - Release 1.4's layout (run 34): the tree stage taps each macro
@@ -1251,10 +1246,9 @@ section 1, and the findings are listed below.
        buffer of its own would leave the root nets as they were, and is
        not made.
      - the tree stage's macro lead report, sign-off slack
-     - closed for the leads by run 37: the own clock report reads the macro
-       leads at 1.258 to 2.336 ns at the slow corner, and sign-off's slack
-       group passed. The load on the root tree stays open under the insertion
-       delay miss in signoff/pending
+     - open: the own clock report on run 41's ECO database reads the leads
+       at 1.256 to 2.347 ns at the slow corner; the load on the root tree is open,
+       under the insertion delay miss in signoff/pending
    * - F14
      - M
      - Release 1.4's layout (run 34): a buf_16 that the tree builder's
@@ -1266,8 +1260,8 @@ section 1, and the findings are listed below.
      - The leaf-net pass takes the nets of max_length buffers too
        (commit bf57518).
      - sign-off clocks (slew at typical)
-     - closed by run 37: sign-off's clocks group read 104.7 ps of clock slew
-       at typical (at most 150)
+     - open until release 1.4 is signed off (run 41's sign-off run had no
+       verdict)
    * - F15
      - M
      - Release 1.4's release run (run 36): on the final database four
@@ -1287,8 +1281,8 @@ section 1, and the findings are listed below.
        net within 60 um (commit a36240d).
      - sign-off clocks (slew at typical), the ECO stage's clock slew
        lines
-     - closed by run 37: the step buffered 11 pins in the first round and 5
-       in the second, and sign-off's clocks group read 104.7 ps at typical
+     - open until release 1.4 is signed off (run 41's sign-off run had no
+       verdict)
    * - F16
      - S
      - Release 1.4's release runs (runs 36 and 37): sign-off's routing
@@ -1301,7 +1295,8 @@ section 1, and the findings are listed below.
        after the writes, and a closing check that finds nothing to
        repair runs the router once more before them (commit 48f1caa).
      - sign-off routing
-     - open: no layout has been made with commit 48f1caa
+     - open until release 1.4 is signed off (run 41's sign-off run had no
+       verdict)
    * - F17
      - M
      - Release 1.4's release runs: sign-off's electrical group read
@@ -1314,7 +1309,8 @@ section 1, and the findings are listed below.
        left it about 330 um from the pin, with 102 fF of wire between.
      - The buffer goes at the driving pin's position (commit dd6428e).
      - sign-off electrical
-     - open: no layout has been made with commit dd6428e
+     - open until release 1.4 is signed off (run 41's sign-off run had no
+       verdict)
    * - F18
      - M
      - Release 1.4's release runs: sign-off's drc group read 8 M2.a
@@ -1322,15 +1318,14 @@ section 1, and the findings are listed below.
        37's GDS, most at y = 1617.6 to 1617.9 um, and 6 and 12 at the
        same first places in run 36's. One lies at a Metal2 spacing miss
        of the routing check, at (591.3, 1159.0) um.
-     - None yet. The DRC report's edge pairs are Metal2 slivers 0.02
-       to 0.03 um wide on the lower edge of macro pins (y = 1617.75 and
-       532.89 um) and a few notches in the routing; run 34, whose
-       database kept the router's patches, passed drc. Whether the
-       lost patches of F16 cause them is not known.
+     - No change of its own. The DRC report's edge pairs were Metal2
+       slivers 0.02 to 0.03 um wide on the lower edge of macro pins (y =
+       1617.75 and 532.89 um) and a few notches. Run 34's database, which
+       kept the router's patches, passed drc and run 37's, which lost
+       them (F16), did not; no other cause was traced.
      - sign-off drc
-     - open; run 39's trials read back wires of a saved routed database
-       as non-orthogonal (DRT-1010) at the same lower edges of macro
-       pins, y = 532.89 and 1617.75 um
+     - open until release 1.4 is signed off (run 41's sign-off run had no
+       verdict)
    * - F19
      - S
      - ``make signoff`` at the head of the tree (run 39): the ECO stage's
@@ -1338,12 +1333,14 @@ section 1, and the findings are listed below.
        global route ends with an overflow of 9, and the stage stops,
        with GRT-0116 before commit 7b161ad and with DRT-0206 in the
        detailed router after it. No view or sign-off run follows.
-     - None yet. A full global route after the incremental one ended
-       with no overflow on the database before the closing checks, but
-       the detailed router could not run on that saved database
-       (DRT-1010), so the mend is not shown.
+     - Each extraction runs on a copy of the database in a session of
+       its own (commit 39bbbac), and the closing checks run in an
+       OpenROAD session of their own on the database that the repair
+       session writes (commit 8e175fd).
      - the ECO stage's log; ``make signoff``
-     - open
+     - closed by run 41: the first closing check's 48 hold cells were
+       routed with 0 violations, and ``make signoff`` reached the sign-off
+       command
    * - F20
      - M
      - The testbench asserted rst_n only between AHB transfers, so a

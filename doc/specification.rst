@@ -1126,52 +1126,17 @@ STAGE_DEPTH 1 removes only about 4,200 cells and halves the burst rate.
 The planned size of about 32,000 instances is corrected to the measured
 48,785 logic cells, which lie within the ceiling of 64,000.
 
-After the freeze, a known weakness was fixed by separating the
-provisioning mask to clk_bus from the provisioning that the units see. A
-change of a timeslot's group, or of its group's LCAS mode, takes the
-timeslot out of service for one clk cycle so that its state is cleared,
-and the mask to clk_bus used to drop its bit in that cycle too. The drop
-is shorter than a clk_bus cycle, so the bus side caught it in some
-phases and missed it in others. When it was caught and every provisioned
-timeslot dropped with it, the bus-side gate closed and the timeslot
-counter waited for the next bus_c1, so the rest of the frame was lost.
-ddc_clock_ctrl now has two registers per timeslot. ts_active, the mask
-to clk_bus, follows the provisioned bit and BIST alone, and ts_service
-carries the one-cycle drop to the units on clk. The change adds 12
-flip-flops on the ungated root and no clock gate. The synchronizer and
-the register that it samples keep their names. Flat synthesis with yosys
-maps 9,112 flip-flops instead of 9,100, with the same 40 root gates.
-
-The second change tightens the enables of the shared units (section
-8.2). Quarter load drew 47.94% of full load in run 08, over the limit of
-45%, and the power breakdown of run 10 found most of the shared gate's
-flip-flops clocked in every cycle while any timeslot is provisioned,
-whether their member or group was in use or not. Those that hold the
-state of one member or one group now have enables of their own, and the
-acknowledgement registers of the LCAS sink are cleared once on leaving
-service instead of in every cycle out of service. The enables change no
-value that can reach a port. Flat synthesis keeps the 9,112 flip-flops
-and infers 438 fine-grain gates instead of 399, and the standard-cell
-area grows by about 16,000 um2. The gated share stays at 98.2%.
-
-The table below gives the standard-cell power of the workloads on the
-flow's synthesized netlist before and after the change, at the typical
-corner with ideal clocks and no parasitics. These figures hold no clock
-tree and are lower than the routed ones, so they compare the two RTL
-versions only, and the routed power runs decide the targets.
-
-=========== ============ ============ ==============
-Workload    Before (mW)  After (mW)   After / full
-=========== ============ ============ ==============
-Full load   18.392       19.768       100.00%
-Quarter     8.347        7.346        37.16%
-Idle        0.954        0.955        4.83%
-=========== ============ ============ ==============
-
-Before the change the quarter-load ratio on this netlist was 45.38%.
-Full load rises by 1.38 mW, of which 0.86 mW is flip-flop clock-pin
-power and 0.28 mW the clock gates and their nets, because every member
-and group is in use there and the added gates pass every edge.
+Two changes to the RTL followed the freeze. ddc_clock_ctrl keeps two
+registers per timeslot: ts_active, the provisioning mask to clk_bus,
+follows the provisioned bit and BIST alone, and ts_service carries to
+the units on clk the one-cycle drop that a change of a timeslot's group
+or LCAS mode causes, so that the bus side never sees a drop shorter than
+its own cycle (12 flip-flops on the ungated root, no clock gate). And
+the shared units' registers that hold the state of one member or one
+group have enables of their own, and the LCAS sink's acknowledgement
+registers are cleared once on leaving service, which brings the
+quarter-load ratio within 45% (section 8.2; 438 fine-grain gates, the
+gated share at 98.2%). Neither changes a value that can reach a port.
 
 Each release is the layout of one run, built by ``make signoff`` from a
 clean checkout of the commit given below.
@@ -1185,9 +1150,8 @@ Release Run   Commit    Layout and sign-off
 1.3     28    3d792b8   release 1.2's database with the functional ECO of
                         section 13, signed off with its configuration (its
                         run under the release bars gave no verdict)
-1.4     37    a36240d   not signed off: the ECO stage of a36240d on run
-                        36's final database (a clean clone of 3cbac5a);
-                        sign-off failed on routing, drc and electrical
+1.4     41    aec0a1c   not signed off: the layout was finished, and its
+                        sign-off run had no verdict when it was stopped
 ======= ===== ========= ==================================================
 
 Release 1.4 carries release 1.3's change in the RTL itself and mends
@@ -1257,25 +1221,20 @@ The tree is built in four steps, each in a session of its own:
 4. The port registers are moved towards the clock's mean arrival in
    three passes.
 
-Every buffer that drives only clock pins (1,678 at the tree stage) is
-made a buf_4 and sized up while its output slew at the slow corner
-exceeds 0.15 ns, about 0.10 ns at the typical corner, within the 150 ps
-that sign-off allows at the clock pins. 1,623 stay buf_4 and 55 become
-buf_8. The registers below no delay string move by 0.012 ns, so every
-leaf changes alike and the balance between the branches stays. The
-upper levels keep buf_16. Sized the same way to 0.12 and 0.20 ns, the
-whole tree brought the registers below no string 0.23 and 1.0 ns later,
-which would raise the common latency by as much against the budget
-below.
+Every buffer that drives only clock pins is made a buf_4 and sized up
+while its output slew at the slow corner exceeds 0.15 ns, about 0.10 ns
+at the typical corner, within the 150 ps that sign-off allows at the
+clock pins. Every leaf changes alike, so the balance between the
+branches stays. The upper levels keep buf_16, since smaller upper
+buffers would make the registers below no delay string later and raise
+the common latency against the budget below.
 
 The builder balances every branch to the latest one with strings of
 delay buffers. The branches that set its target are those with no delay
-buffer on their paths, timeslot 7 by its mean arrival and bank 3 by its
-latest. The gate chains of step 2 follow that balance, so the registers
-below no string arrive about 0.45 ns before the rest (5.41 against
-5.87 ns at the slow corner on the tree database of a rebuild of release
-1.1). Every string is therefore rebuilt to end 0.45 ns before the
-builder's arrival at its last buffer. The last buffer of each string stays
+buffer on their paths. The gate chains of step 2 follow that balance,
+and the registers below no string arrived about 0.45 ns before the rest
+on the tree of run 21, so every string is rebuilt to end 0.45 ns
+(CLOCK_LATENCY_CUT) before the builder's arrival at its last buffer. The last buffer of each string stays
 and drives its load, as does the first where a gate or a small buffer
 drives the string, since a string spans up to 500 um. The cells between
 them become delay cells beside the last buffer, driven into it by a
@@ -1325,18 +1284,16 @@ uncertainty gives a mean insertion delay of at most
 1.5 + 0.35 / 0.1 = 5.0 ns at the slow corner, which scales to about
 2.0 ns at the fast corner. The mean is taken over every register that
 the clock reaches, clock gates aside, as the clocks check of sign-off
-takes it. The 0.45 ns cut brings that mean from 5.81 to 5.43 ns at the tree stage,
-where the wires are estimated from placement, and routing brings it
-about 0.4 to 0.65 ns lower on the extraction. The branch means still
-spread by about 1.1 ns at the tree stage, which the derate allowance
-does not cover and the repair stages absorb on the paths that cross.
-Release 1.2 and release 1.3 read 4.832 ns at the slow corner and
-1.898 ns at the fast corner (own clock report on runs 23 and 26), within the
-budget. Release 1.4's last layout reads 5.682 ns and 2.250 ns (run 37, own
-clock report), over the budget by 0.682 ns. Its tree stage reads
-the mean at 5.75 ns, where release 1.2's read 5.43 ns, and the macro
-taps of section 11.2 load nets of the root tree (review finding F13).
-The miss is open.
+takes it. The branch means spread by about a nanosecond at the tree
+stage, which the derate allowance does not cover and the repair stages
+absorb on the paths that cross.
+
+Release 1.4 misses this budget: its last finished layout (run 41) reads
+5.673 ns at the slow corner and 2.249 ns at the fast corner (own clock
+report on its ECO database). The miss stands in ``signoff/pending`` with the
+causes found so far (review finding F13; run 41's record, section 5):
+the tree builder's own latency, and the macro taps of section 11.2,
+which hang up to 1.6 mm of wire on nets of the root tree.
 
 The clocks check of sign-off holds every register on a port path within
 0.5 ns of the clock's mean arrival at each corner, and every port budget
@@ -1355,8 +1312,7 @@ move. A late register then moves to an earlier net of its own branch, or
 to a tap buffer fed from one, and an early one is delayed by a string of
 buf_2 that it shares with the other early registers of its clock net.
 Behind a fine-grain gate with no gate below it, the gate's clock input
-moves instead. Only a buf_8 or buf_16 feeds a tap, since a tap on a
-buf_4 leaf net arrived 0.59 ns after its estimate, and where no net
+moves instead. Only a buf_8 or buf_16 feeds a tap, and where no net
 comes within 0.25 ns of the target the latest one before it feeds the
 tap through buf_2 of 0.12 ns each. A tap is sought within three times
 the reach of 300 um. A clock pin that finds none there, such as the bus
@@ -1380,14 +1336,13 @@ other early registers of its clock net. Before the balance, every
 register whose clock pin reads more than 0.17 ns of slew at the slow
 corner on the extraction gets a buf_4 beside it, shared with such
 registers of its net within 60 um, since a register can hang straight
-on a long net of its branch's tree (four did on run 36's final
-database) and sign-off holds the clock-pin slew to 150 ps at the
-typical corner.
+on a long net of its branch's tree and sign-off holds the clock-pin
+slew to 150 ps at the typical corner.
 
 The enable flip-flops of the root gates are ungated registers, clocked
 at the common latency, well after the gates' clock inputs, which sit
-above the gate chains and the branches' strings. Sign-off's slack group, which
-times the gating checks, passes on run 23. The macro gates are tapped from the ungated tree where the clock
+above the gate chains and the branches' strings. Sign-off's slack group
+times the gating checks. The macro gates are tapped from the ungated tree where the clock
 arrives early enough for the macro to lead its interface registers by
 1.5 ns at the slow corner (section 11.2).
 

@@ -40,6 +40,8 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 36    3cbac5a ECO          +0.136    0          +0.056   0          0     50,485      --
 37    (16)    ECO          +0.039    0          +0.060   0          0     50,485      --
 39    (17)    ECO          -0.372    -1.261     -0.059   9          --    50,485      --
+40    (18)    ECO          +0.168    0          +0.068   --         --    50,485      --
+41    aec0a1c ECO          +0.168    0          +0.068   0          0     --          --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -129,6 +131,21 @@ of 1e8e66b and of the commit after it (``39_release_1_4.rst``). Its figures
 are the ECO stage's first closing check, before repair; the overflow
 is that of the closing check's incremental global route, after which
 the detailed router stopped with DRT-0206. No views or sign-off.
+
+(18) The ECO stage of 8e175fd (closing checks in a session of their own,
+extractions apart) on run 39's final database, with the views
+(``40_release_1_4.rst``). Its figures are the ECO stage's last, on its
+extraction. The overflow of the first closing check's incremental
+global route (which warned GRT-0115) was not read before its logs were
+lost. No sign-off.
+
+Run 41 is ``make signoff JOBS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record``
+in a clean clone of aec0a1c, release 1.4's last finished layout
+(``41_release_1_4.rst``). Its figures are the ECO stage's last, on its
+extraction; the overflow is the global-route stage's, since the first
+closing check's incremental global route warned of congestion
+(GRT-0115) and printed no count. Its logic cells were not counted, since
+its sign-off run had no verdict when it was stopped.
 
 Run 36 is ``make signoff`` in a clean clone of 3cbac5a, the flow of run
 35, fast-forwarded to 6813bae during detailed routing (records and
@@ -269,3 +286,10 @@ Records:
 * ``39_release_1_4.rst``: release 1.4's ECO stage at the head of the
   tree, stopped in its first closing check, with trials on the database
   before the closing checks.
+* ``40_release_1_4.rst``: the ECO stage split into a repair and a
+  closing session, run on run 39's final database through the views,
+  with the own clock report; its logs are not kept.
+* ``41_release_1_4.rst``: release 1.4's last finished layout, ``make
+  signoff`` from a clean checkout of aec0a1c, stopped in its sign-off
+  run, with the own clock report and the causes of the insertion delay
+  miss traced on its tree stage (picture ``41_route.png``).

@@ -10,41 +10,26 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of release 1.4, not signed off (run 37)](runs/37_route.png)
+![Routed layout of release 1.4, not signed off (run 41)](runs/41_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
 release 1.4 after the ECO, fill left out (`make picture
-PICTURE_STAGE=7_eco` on run 37's database). The root clock gates and
+PICTURE_STAGE=7_eco` on run 41's database). The root clock gates and
 their enable logic sit in the centre band.
 
 **Status: release 1.3 is the signed release, and release 1.4, the RTL
 of this revision, is not signed off.** Release 1.3 is run 28, commit
 3d792b8, with its views built at commit 7766321. Release 1.4's last
-finished layout is run 37 (`runs/37_release_1_4.rst`): the ECO stage
-of commit a36240d on the final database of run 36
-(`runs/36_release_1_4.rst`), which `make signoff` had built from the RTL
-in a clean clone of 3cbac5a. Its sign-off run ended SIGNOFF FAIL on
-routing, drc and electrical alone: the ECO stage's last extraction
-dropped the router's patches before the database was written (review
-finding F16, mended in commit 48f1caa, which has no layout yet), the
-GDS has 22 Metal2 width and spacing misses (F18), and one output pin of bank
-10's macro drives 122.5 fF against 64, through the wire to a repair
-buffer that the ECO stage placed at the macro's corner (F17, mended in
-commit dd6428e, no layout yet). Its setup (+0.039 ns),
-hold (+0.060 ns), clocks (port skew 0.373 ns, clock slew 104.7 ps),
-bench, gate-level, equivalence, LVS and power groups passed, as did the
-own scripts, the own clock report and the hand-off checks. Each miss
-stands in `signoff/pending`, with the mean insertion delay of clk,
-5.682 ns at the slow corner against 5.0 ns (section 11.1).
-
-At the head of the tree `make signoff` does not reach sign-off:
-the ECO stage stops in its first closing check, where the incremental
-global route of 48 hold delay cells ends with an overflow of 9 and the
-detailed router then stops with DRT-0206 (run 39,
-`runs/39_release_1_4.rst`; review finding F19). Until that is mended
-no view of this revision is built, and the misses of run 37 above are
-the last sign-off figures of release 1.4.
+finished layout is run 41 (`runs/41_release_1_4.rst`): `make signoff`
+in a clean clone of commit aec0a1c built every result to the hand-off
+views, with setup +0.168 ns and hold +0.068 ns at the fast corner on
+the ECO stage's own extraction, 0 detailed-routing violations and 0
+antenna nets. Its sign-off run had no verdict when the run was stopped,
+so no sign-off figure of release 1.4 is recorded. The mean insertion
+delay of clk reads 5.673 ns at the slow corner on its ECO database (own
+clock report), against at most 5.0 ns (section 11.1); it stands in
+`signoff/pending` (review finding F13).
 
 Release 1.4 is laid out as a new run from the RTL, in the outline fixed
 at the freeze, so it keeps the block's footprint (die 3464.16 x 2328.48
@@ -87,9 +72,8 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
 run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4 is
-not in the table, since it is not signed off. Its layouts, runs 34, 36
-and 37, give their figures in their records (`runs/34_release_1_4.rst`,
-`runs/36_release_1_4.rst`, `runs/37_release_1_4.rst`).
+not in the table, since it is not signed off; its last finished layout,
+run 41, gives its figures in its record (`runs/41_release_1_4.rst`).
 
 | Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
 |---|---|---|---|---|
