@@ -67,8 +67,8 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 sources.VDD = [["TopMetal2",  577.475, 2319.02], ["TopMetal2", 1732.08, 2319.02], ["TopMetal2", 2886.685, 2319.02],
                ["TopMetal2",  577.475,    9.46], ["TopMetal2", 1732.08,    9.46], ["TopMetal2", 2886.685,    9.46]]
-sources.VSS = [["TopMetal2",  577.475, 2309.02], ["TopMetal2", 1732.08, 2309.02], ["TopMetal2", 2886.685, 2309.02],
-               ["TopMetal2",  577.475,   19.46], ["TopMetal2", 1732.08,   19.46], ["TopMetal2", 2886.685,   19.46]]
+sources.VSS = [["TopMetal2",  577.475, 2306.02], ["TopMetal2", 1732.08, 2306.02], ["TopMetal2", 2886.685, 2306.02],
+               ["TopMetal2",  577.475,   22.46], ["TopMetal2", 1732.08,   22.46], ["TopMetal2", 2886.685,   22.46]]
 
 # ---------------------------------------------------------------
 # Structure

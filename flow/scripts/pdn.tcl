@@ -25,9 +25,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------
 
 # Ring in the core margin: TopMetal2 along north and south, where the
-# chip ring's taps land, and TopMetal1 along east and west
+# chip ring's taps land, and TopMetal1 along east and west. The kit's
+# rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider than 5.0 um
+# over a run of more than 50.0 um, so the 8 um TopMetal2 edges stand
+# 5.0 um apart; TopMetal1 has no such rule and keeps 2.0 um. The
+# TopMetal2 edges start at the core's north and south edges (offsets in
+# the order west, south, east, north), so that the outer edge keeps
+# 5.46 um from the block's edge, as wide chip metal beside the block
+# needs by the same rule.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings 2.0 -core_offsets 3.0
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 8.0 -spacings {5.0 2.0} \
+  -core_offsets {3.0 0.0 3.0 0.0}
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
