@@ -38,15 +38,15 @@ test ci:
 # ---------------------------------------------------------------
 
 # Every result from the RTL to the GDS, the sign-off command on it, and
-# the project's own netlist, scan, reset, BIST and power scripts, which
-# run beside the command and whatever its verdict, each whatever the
-# others' verdicts. The hand-off timing check then compares a plain
+# the project's own netlist, scan, reset, BIST, power, chip-select and
+# wide-metal scripts, which run beside the command and whatever its
+# verdict, each whatever the others' verdicts. The hand-off timing check then compares a plain
 # OpenSTA session on the hand-off views with the command's figures, and
 # the parasitics count looks for loaded drivers without parasitics. Any
 # of them failing fails the target. The scripts' output follows the
 # command's.
 signoff: handoff
-	$(MAKE) -k --no-print-directory netlist-checks power-checks unprovisioned-selects > build/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) -k --no-print-directory netlist-checks power-checks unprovisioned-selects wide-space-check > build/own_checks.log 2>&1 & own=$$!; \
 	  $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/vcat_ddc; status=$$?; \
 	  $(MAKE) --no-print-directory handoff-check SIGNOFF_TIMING=build/signoff/vcat_ddc/timing >> build/own_checks.log 2>&1 || status=1; \
 	  $(MAKE) --no-print-directory handoff-parasitics >> build/own_checks.log 2>&1 || status=1; \
@@ -60,5 +60,6 @@ include scripts/netlist/netlist.mk
 include scripts/power/power.mk
 include flow/branch_paths.mk
 include scripts/selects/selects.mk
+include scripts/layout/layout.mk
 include scripts/stage_depth/stage_depth.mk
 -include model/model.mk

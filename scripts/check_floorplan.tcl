@@ -256,6 +256,96 @@ verdict "signal layers" [expr {![llength $high_pins] && $high_wires == 0}] \
   "[llength $high_pins] pins and $high_wires nets above [lindex $signal_layers end]"
 
 # ---------------------------------------------------------------
+# Supply grid: space beside wide TopMetal2
+# ---------------------------------------------------------------
+
+# The kit's rule TM2.bR: beside a TopMetal2 line wider than TM2_bR_w, over
+# a parallel run of more than TM2_bR_cr, the space is at least TM2_bR.
+# The values come from the kit's rule table. The sign-off command's deck
+# run does not report this rule. The grid's TopMetal2 shapes (ring
+# edges, stripes and supply taps) are rectangles, so every pair that
+# neither overlaps nor touches is measured where the two face each other.
+
+proc kit_rule {name} {
+  set path [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech klayout tech drc rule_decks sg13g2_tech_default.json]
+  set channel [open $path]
+  set rules [dict get [::json::json2dict [read $channel]] drc_rules]
+  close $channel
+  return [dict get $rules $name]
+}
+
+if {[catch {
+  package require json
+  set wide_width [kit_rule TM2_bR_w]
+  set wide_space [kit_rule TM2_bR]
+  set wide_run   [kit_rule TM2_bR_cr]
+} message]} {
+  verdict "wide TopMetal2 space" 0 "kit's rule values not read: $message"
+} else {
+  set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+  set shapes {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_layer} {
+          lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $top_layer} {
+          lappend shapes [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  proc is_wide {shape} {
+    lassign $shape net x0 y0 x1 y1
+    return [expr {[um [expr {min($x1 - $x0, $y1 - $y0)}]] > $::wide_width}]
+  }
+  set wide 0
+  set faults {}
+  for {set i 0} {$i < [llength $shapes]} {incr i} {
+    set a [lindex $shapes $i]
+    if {![is_wide $a]} {
+      continue
+    }
+    incr wide
+    lassign $a net_a ax0 ay0 ax1 ay1
+    for {set j 0} {$j < [llength $shapes]} {incr j} {
+      set b [lindex $shapes $j]
+      # A pair of wide shapes is measured once
+      if {$j == $i || ($j < $i && [is_wide $b])} {
+        continue
+      }
+      lassign $b net_b bx0 by0 bx1 by1
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$gap_x > 0 && $gap_y < 0} {
+        set gap $gap_x
+        set run [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      } elseif {$gap_y > 0 && $gap_x < 0} {
+        set gap $gap_y
+        set run [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      } else {
+        continue
+      }
+      if {[um $gap] < $wide_space && [um $run] > $wide_run} {
+        set x [um [expr {(max($ax0, $bx0) + min($ax1, $bx1)) / 2}]]
+        set y [um [expr {(max($ay0, $by0) + min($ay1, $by1)) / 2}]]
+        lappend faults [format "%s to %s %.2f um apart at (%.2f, %.2f)" $net_a $net_b [um $gap] $x $y]
+      }
+    }
+  }
+  verdict "wide TopMetal2 space" [expr {$wide > 0 && ![llength $faults]}] \
+    [expr {[llength $faults] ? "[llength $faults] under $wide_space um: [lrange $faults 0 4]" \
+       : "$wide shapes wider than $wide_width um of [llength $shapes], none closer than $wide_space um over more than $wide_run um"}]
+}
+
+# ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------
 

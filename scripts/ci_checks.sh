@@ -43,6 +43,7 @@ mkdir -p build/signoff
 # ---------------------------------------------------------------
 
 step "reference model" python3 -m pytest -q model
+step "wide TopMetal2 check on drawn GDS files" make --no-print-directory layout-check-tests
 step "reset synchronizer proof" make --no-print-directory formal
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci run signoff/vcat_ddc.toml --only lock,design,bench,coverage,mutants -j "$JOBS"
