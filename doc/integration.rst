@@ -20,8 +20,10 @@ the run of release 1.2, unless they name run 28, the run of release
 ECO of the LCAS sink (section 13 of the Specification), which changes
 no port, pin, region, budget or clock tree, so the figures of run 23
 hold for it too. The signed hand-off views are release 1.3's, built by
-make at commit 7766321. The RTL of this revision is release 1.4, whose
-layout is not signed off (section 10.4 of the Specification).
+make at commit 7766321; its GDS breaks the kit's rule TM2.bR at two
+places in the supply ring (section 6.1). The RTL of this revision is
+release 1.4, whose layout is not signed off (section 10.4 of the
+Specification).
 
 2 Clocks
 ========
@@ -185,8 +187,11 @@ are strapped to VDD inside. Each rail is fed only from the chip ring,
 through six taps on TopMetal2, three on the north edge and three on the
 south edge. The chip ring must bring both rails to all six taps of every
 instance, and no tap is taken on the east or west edge. The taps of the
-run 23 abstract, the same as runs 15 and 19, are given below, each 8 x 8 um,
-in um from the lower left corner of the block.
+run 23 abstract, the same as runs 15, 19 and 28, are given below, each
+8 x 8 um, in um from the lower left corner of the block. The layout of
+release 1.4 keeps the VDD taps and moves the VSS taps 3 um towards the
+core, to 18.46 to 26.46 um and 2302.02 to 2310.02 um, so that the two
+ring edges stand 5.0 um apart.
 
 ====== ========================== ====================== ======================
 Rail   x ranges                   South edge y           North edge y
@@ -196,6 +201,13 @@ VDD    573.475 to 581.475,        5.46 to 13.46          2315.02 to 2323.02
        2882.685 to 2890.685
 VSS    as VDD                     15.46 to 23.46         2305.02 to 2313.02
 ====== ========================== ====================== ======================
+
+In release 1.3's GDS, as in releases 1.1 and 1.2, the two 8 um ring
+edges stand 2.0 um apart over their whole length, which breaks the
+kit's rule TM2.bR (5.0 um beside TopMetal2 wider than 5.0 um over a run
+of more than 50.0 um) at two places, centred at (1732.08, 14.46) and
+(1732.08, 2314.02). The sign-off command's deck run does not report the
+rule. The chip's DRC sees the two markers inside each instance.
 
 6.2 IR drop share
 -----------------

@@ -1087,7 +1087,11 @@ Metal1 to Metal5. The grid uses the Metal1 rails, Metal5, TopMetal1
 (vertical) and TopMetal2 (horizontal), with Metal5 straps over the
 macros to meet their Metal4 VDD, VDDARRAY and VSS pins. A TopMetal2 ring
 edge along the north and along the south side takes the chip ring's six
-taps per rail, three on each edge, which are the only feed points.
+taps per rail, three on each edge, which are the only feed points. The
+two 8 um TopMetal2 edges of each side stand 5.0 um apart, the space that
+the kit's rule TM2.bR asks beside TopMetal2 wider than 5.0 um, and the
+outer one 5.46 um from the block's edge. Releases 1.1 to 1.3 have them
+2.0 um apart, which breaks that rule at two places.
 
 The banks' LEF blocks Metal1 to Metal3 over the whole macro, and Metal4
 only in strips 2.29 um wide at a 5.62 um pitch. The gaps between the

@@ -95,7 +95,7 @@ run 41, gives its figures in its record (`runs/41_release_1_4.rst`).
 | Detailed routing | no violation | 0 | 0 | 0 (run 28) |
 | Antennas | none over the ratio | 0 nets | 0 nets | 0 nets, one diode added (run 28) |
 | Static IR drop at full-load power | <= 1.6% | 0.74% VDD (8.91 mV), 0.77% VSS (9.25 mV) | 0.58% VDD (6.97 mV), 0.61% VSS (7.34 mV) | 0.61% (7.34 mV, run 28) |
-| DRC, LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) | pass (run 28; equivalence against the patched RTL's synthesis) |
+| DRC (sign-off's deck run; TM2.bR under Known issues), LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) | pass (run 28; equivalence against the patched RTL's synthesis) |
 | Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | 11.354 | 11.354 (run 28) |
 | Testbench runs on the RTL; gate-level runs | all pass | 8 of 8; 16 of 16 | 8 of 8; 16 of 16 | 8 of 8 on the patched RTL; 16 of 16 (run 28) |
 | Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | pass (27 of 30, 18 of 20) | pass (27 of 30, 18 of 20, run 28) |
@@ -107,6 +107,20 @@ run 41, gives its figures in its record (`runs/41_release_1_4.rst`).
 | Clock wire (`make clock-layers`) | none on Metal4 over a bank | 793 mm (run 20, the rebuild of release 1.1) | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks (run 26's database) |
 | Flow, 8 threads | within a session | 2 h 56 min to the ECO views (run 20) | 2 h 32 min to the ECO views, 2 h 38 min to the hand-off views | release 1.2's database 3 h 10 min, then 32 min to release 1.3's views (run 28) |
 | ECO stage | -- | 97 min (run 20) | 53 min | functional ECO 19.6 min (run 28) |
+
+## Known issues
+
+* `vcat_ddc:drc:rule/TM2.bR`, space beside a TopMetal2 line wider than
+  5.0 um over a run of more than 50.0 um, at least 5.0 um (the kit's
+  recommended rule, which the sign-off command's deck run does not
+  report): the grid script up to commit ff1f5d5 stood the supply ring's
+  two 8 um TopMetal2 edges 2.0 um apart along the north and south sides,
+  2 markers, centred at (1732.08, 14.46) and (1732.08, 2314.02), as the
+  project's own grid check reads them on the grid stage of ff1f5d5. The
+  signed releases 1.1 to 1.3 (runs 19, 23 and 28) have the same ring
+  from the same script in the same outline, so their GDS carry the same
+  2 markers; their GDS were not checked again. From commit 10821d3 the
+  two edges stand 5.0 um apart.
 
 ## Known weaknesses
 
@@ -217,7 +231,7 @@ The following are not caught by any check of the project:
 The project needs the installed `signoff` command, which is its sign-off
 (`signoff help`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
 with read_slang, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, GNU patch, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur
+KLayout, Python 3 with pytest and the klayout module, GNU patch, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs rumur
 (Debian package `rumur`).
 
 ## Test
@@ -226,15 +240,17 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the reference model's tests, the formal proof of the core reset
-synchronizer (`make formal`), `signoff run signoff/vcat_ddc.toml
+It runs the reference model's tests, the tests of the wide-metal check
+on small drawn GDS files (`make layout-check-tests`), the formal proof
+of the core reset synchronizer (`make formal`), `signoff run signoff/vcat_ddc.toml
 --only lock,design,bench,coverage,mutants`, the burst, drain and RS-Ack
 hold runs at STAGE_DEPTH 1, 2 and 4 (`make stage-depth`, a Verilator build of the
 testbench with the dut's STAGE_DEPTH set by a define, since the sign-off
 bench may not override a parameter), the chip-select script, the flow through
 placement with its checks (unconstrained endpoints, constraints that
-match nothing, macro legality, supply connections, and the floorplan and
-scan targets, an empty or missing scan chain included), and `signoff
+match nothing, macro legality, supply connections, the floorplan and
+scan targets, an empty or missing scan chain included, and the space
+beside the grid's wide TopMetal2 shapes by the kit's rule TM2.bR), and `signoff
 run --early` on the placed database. It ends with a line `ci: N passed,
 N failed`. Only `SIGNOFF PASS` from a whole run of `signoff run
 signoff/vcat_ddc.toml` is a sign-off; the CI steps pass on `SIGNOFF
@@ -255,7 +271,9 @@ recorded figures) and the project's own scripts beside it: scan shift
 through every chain, the four-state reset check and the memory BIST on
 the netlist (`scripts/netlist/`), power ratios, gated flops, clocked
 flops by unit and utilization (`scripts/power/`), the chip selects of
-unprovisioned banks (`scripts/selects/`), and `make handoff-check`, which
+unprovisioned banks (`scripts/selects/`), the kit's rule TM2.bR on the
+signed GDS (`make wide-space-check`, `scripts/layout/`), and `make
+handoff-check`, which
 times the hand-off views alone in plain OpenSTA sessions and compares
 every WNS and WHS with the sign-off command's, and `make
 handoff-parasitics`, which counts the drivers without parasitics on the
@@ -287,6 +305,6 @@ reset synchronizer (`flow/formal/`).
 | flow/ | constraints by mode, ORFS configuration and the Tcl stages |
 | signoff/ | sign-off configuration, locked limits and pending list, and release 1.3's ECO configuration (outside the build) |
 | eco/ | RTL patch of the release 1.3 ECO, outside the build since rtl/ carries its change |
-| scripts/ | CI steps, floorplan check and the project's own netlist, power, chip-select and STAGE_DEPTH scripts |
+| scripts/ | CI steps, floorplan check and the project's own netlist, power, chip-select, STAGE_DEPTH and layout scripts |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | table of runs and a record of each run that decided something |
