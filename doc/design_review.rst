@@ -1049,7 +1049,7 @@ faults of the clock tree stage, that release 1.4's first layout (run
 34) showed, and F15 to F19 faults that release 1.4's release runs
 (runs 36, 37 and 39) showed, and F20 a gap of the testbench. Each RTL fault has a testbench run that fails on the RTL
 before its mend and passes after it, and release 1.4 lays the mends out
-as a new run from the RTL (run 41, not yet signed off). Severity is as in
+as a new run from the RTL (run 42, signed off). Severity is as in
 section 1, and the findings are listed below.
 
 .. list-table::
@@ -1073,7 +1073,7 @@ section 1, and the findings are listed below.
      - group_any is registered beside the positions (any_last), so the
        member visited next sees one sweep in all three.
      - +test=lcas_start
-     - +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+     - +test=lcas_start fails on release 1.3's RTL (group 0 gave 1758 words before timeslot 1 decoded its first packet) and passes on release 1.4's RTL; closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F2
      - S
      - A member removed while out of X (failed, or DNU), with the others
@@ -1085,7 +1085,7 @@ section 1, and the findings are listed below.
        new SQ, or moves one into or out of these codes, is acknowledged
        (Specification, section 4.5).
      - +test=removal, member protocol model
-     - +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+     - +test=removal fails on release 1.3's RTL (lcas_rs_ack[0] and [3] toggled 0 times across their renumbering) and passes on release 1.4's RTL; the member protocol model finds no error (120,511 states); closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F3
      - S
      - An IDLE member 8.8 frames behind is sent ADD. It writes only
@@ -1095,7 +1095,7 @@ section 1, and the findings are listed below.
        the alignment unit counts it, which follows a delay check on a
        valid position.
      - +test=lcas_start
-     - +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+     - +test=lcas_start fails on release 1.3's RTL (lcas_mst[26] OK in frame 41) and passes on release 1.4's RTL; closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F4
      - S
      - Group without LCAS draining a backlog when a member loses lock:
@@ -1105,7 +1105,7 @@ section 1, and the findings are listed below.
        unlocked or without SQ (fixed_lost) and clears group_reading with
        it, in the cycle in which X drops.
      - +test=removal
-     - +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+     - +test=removal fails on release 1.3's RTL (a round of group 2 without its member at W=250339) and passes on release 1.4's RTL, at seed 1 only; closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F5
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: a bank write
@@ -1115,7 +1115,7 @@ section 1, and the findings are listed below.
      - The read goes first at the bank port and the write follows in
        the next cycle (R1).
      - +test=burst, make stage-depth (STAGE_DEPTH 1, 2 and 4)
-     - +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+     - +test=burst fails on release 1.3's RTL (19 of 345 rounds after an idle cycle) and passes on release 1.4's RTL, as make stage-depth does at STAGE_DEPTH 1, 2 and 4; closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F6
      - S
      - The testbench skipped up to 3000 unmatched first words of every
@@ -1142,8 +1142,8 @@ section 1, and the findings are listed below.
      - scan_in[0] is counted from clk_bus in both modes, and the shift
        hold repair of the tree stage repairs it.
      - sign-off shift mode, make handoff-check
-     - open until release 1.4 is signed off (run 41's sign-off run had no
-       verdict)
+     - closed by run 42: sign-off's shift mode passed (hold +0.068 ns at
+       the fast corner), and make handoff-check matched all 24 figures
    * - F9
      - S
      - Release 1.4 in the freeze's outline (run 30): the register file's
@@ -1173,8 +1173,10 @@ section 1, and the findings are listed below.
        before it (commits bce9a12 and 27b802d).
      - sign-off clocks (port skew at slow, typical and fast), the port
        step's pass lines, own clock report
-     - open until release 1.4 is signed off: the own clock report on run
-       41's ECO database reads a deviation of 0.396 ns at the slow corner
+     - closed by run 42: sign-off's clocks check read port skew of clk of
+       0.377, 0.385 and 0.357 ns at slow, typical and fast (at most 0.5),
+       and the own clock report on its ECO database a deviation of 0.396
+       ns at the slow corner
    * - F10
      - M
      - Group of six draining a backlog at STAGE_DEPTH 2: the scheduler
@@ -1191,7 +1193,7 @@ section 1, and the findings are listed below.
      - +test=drain in make stage-depth (STAGE_DEPTH 1, 2 and 4)
      - +test=drain fails on the RTL before the mend at
        STAGE_DEPTH 2 (3 of 6022 rounds after idle cycles that no pause
-       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+       excuses) and passes at STAGE_DEPTH 1, 2 and 4 on release 1.4's RTL; closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F11
      - S
      - LCAS group 1 with timeslot 9 (NORM) 0.76 ms behind timeslots 3
@@ -1207,7 +1209,7 @@ section 1, and the findings are listed below.
        first evaluation after it (Specification, section 4.5).
      - +test=rs_ack_hold, and a check in every testbench run that two
        toggles of a group lie at least a multiframe apart
-     - +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; open until release 1.4 is signed off: run 41 finished its layout, and its sign-off run had no verdict (Specification, section 10.4)
+     - +test=rs_ack_hold fails on the RTL before the mend (lcas_rs_ack[1] toggled 1.240061 ms after its toggle at 8.085580 ms) and passes on release 1.4's RTL, with the second toggle at T + 2.001256 ms, also at STAGE_DEPTH 1, 2 and 4; every other run passes with the hold check; closed by run 42, the signed layout of release 1.4, whose sign-off bench and gate-level runs passed (Specification, section 10.4)
    * - F12
      - M
      - Release 1.4's layout (run 34): the ECO stage's second repair round
@@ -1222,9 +1224,9 @@ section 1, and the findings are listed below.
        clock pins, rerouting only the changed nets, and a last check
        reports (commit bce9a12). The endpoint itself came from F13.
      - sign-off slack, the ECO stage's closing check lines
-     - open until release 1.4 is signed off: run 41's closing checks
-       repaired -0.372 ns of setup and -0.059 ns of hold, and its last
-       extraction reads setup +0.168 ns and hold +0.068 ns
+     - closed by run 42: its closing checks repaired -0.372 ns of setup
+       and -0.059 ns of hold, and sign-off read setup +0.168 ns and hold
+       +0.068 ns
    * - F13
      - M
      - Release 1.4's layout (run 34): the tree stage taps each macro
@@ -1246,9 +1248,10 @@ section 1, and the findings are listed below.
        buffer of its own would leave the root nets as they were, and is
        not made.
      - the tree stage's macro lead report, sign-off slack
-     - open: the own clock report on run 41's ECO database reads the leads
-       at 1.256 to 2.347 ns at the slow corner; the load on the root tree is open,
-       under the insertion delay miss in signoff/pending
+     - open: the own clock report on run 42's ECO database reads the leads
+       at 1.256 to 2.347 ns at the slow corner and sign-off's slack passed;
+       the load on the root tree is open, under the insertion delay miss
+       in signoff/pending
    * - F14
      - M
      - Release 1.4's layout (run 34): a buf_16 that the tree builder's
@@ -1260,8 +1263,8 @@ section 1, and the findings are listed below.
      - The leaf-net pass takes the nets of max_length buffers too
        (commit bf57518).
      - sign-off clocks (slew at typical)
-     - open until release 1.4 is signed off (run 41's sign-off run had no
-       verdict)
+     - closed by run 42: sign-off read 105.0 ps of clock slew at typical,
+       0 of 9,216 pins over 150
    * - F15
      - M
      - Release 1.4's release run (run 36): on the final database four
@@ -1281,8 +1284,9 @@ section 1, and the findings are listed below.
        net within 60 um (commit a36240d).
      - sign-off clocks (slew at typical), the ECO stage's clock slew
        lines
-     - open until release 1.4 is signed off (run 41's sign-off run had no
-       verdict)
+     - closed by run 42: sign-off read 105.0 ps of clock slew at typical,
+       0 of 9,216 pins over 150; the ECO stage's last clock slew line read
+       0.165 ns at the slow corner, 0 pins over 0.170 ns
    * - F16
      - S
      - Release 1.4's release runs (runs 36 and 37): sign-off's routing
@@ -1295,8 +1299,7 @@ section 1, and the findings are listed below.
        after the writes, and a closing check that finds nothing to
        repair runs the router once more before them (commit 48f1caa).
      - sign-off routing
-     - open until release 1.4 is signed off (run 41's sign-off run had no
-       verdict)
+     - closed by run 42: sign-off's routing check passed, 0 violations
    * - F17
      - M
      - Release 1.4's release runs: sign-off's electrical group read
@@ -1309,8 +1312,8 @@ section 1, and the findings are listed below.
        left it about 330 um from the pin, with 102 fF of wire between.
      - The buffer goes at the driving pin's position (commit dd6428e).
      - sign-off electrical
-     - open until release 1.4 is signed off (run 41's sign-off run had no
-       verdict)
+     - closed by run 42: sign-off's electrical check passed, worst
+       capacitance 60.15 fF at g_bank[9]'s A_DOUT[11] (at most 64)
    * - F18
      - M
      - Release 1.4's release runs: sign-off's drc group read 8 M2.a
@@ -1324,8 +1327,7 @@ section 1, and the findings are listed below.
        kept the router's patches, passed drc and run 37's, which lost
        them (F16), did not; no other cause was traced.
      - sign-off drc
-     - open until release 1.4 is signed off (run 41's sign-off run had no
-       verdict)
+     - closed by run 42: sign-off's drc check passed on its GDS
    * - F19
      - S
      - ``make signoff`` at the head of the tree (run 39): the ECO stage's

@@ -19,11 +19,13 @@ the run of release 1.2, unless they name run 28, the run of release
 1.3. Release 1.3 is release 1.2's signed database with one functional
 ECO of the LCAS sink (section 13 of the Specification), which changes
 no port, pin, region, budget or clock tree, so the figures of run 23
-hold for it too. The signed hand-off views are release 1.3's, built by
-make at commit 7766321; its GDS breaks the kit's rule TM2.bR at two
-places in the supply ring (section 6.1). The RTL of this revision is
-release 1.4, whose layout is not signed off (section 10.4 of the
-Specification).
+hold for it too. These notes describe release 1.3's hand-off views,
+built by make at commit 7766321; its GDS breaks the kit's rule TM2.bR at
+two places in the supply ring (section 6.1). The RTL of this revision
+is release 1.4, signed off as run 42 (section 10.4 of the
+Specification), whose figures stand in its run record and in the
+README; these notes do not restate them, apart from the supply taps of
+section 6.1.
 
 2 Clocks
 ========

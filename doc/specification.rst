@@ -1154,8 +1154,8 @@ Release Run   Commit    Layout and sign-off
 1.3     28    3d792b8   release 1.2's database with the functional ECO of
                         section 13, signed off with its configuration (its
                         run under the release bars gave no verdict)
-1.4     41    aec0a1c   not signed off: the layout was finished, and its
-                        sign-off run had no verdict when it was stopped
+1.4     42    10821d3   signed off; the mean insertion delay of clk
+                        misses section 11.1's budget
 ======= ===== ========= ==================================================
 
 Release 1.4 carries release 1.3's change in the RTL itself and mends
@@ -1167,15 +1167,15 @@ the floorplan stage keeps fixed. The routed layouts of the signed
 releases give the figures below. The ECO of release 1.3 adds 18 cells
 to release 1.2's layout and leaves its figures within their last digit.
 
-=========================================== ============== ==============
-Figure                                      Run 19 (1.1)   Run 23 (1.2)
-=========================================== ============== ==============
-Logic cells, buffers and ties excluded      48,926         48,926
-Cell area after the ECO (sign-off)          1.319 mm2      1.234 mm2
-Utilization with tree, repair and ECO cells 57.76%         56.66%
-Wire length                                 7.03 m         6.94 m
-Power at full load, typical corner          66.43 mW       50.49 mW
-=========================================== ============== ==============
+=========================================== ============== ============== ==============
+Figure                                      Run 19 (1.1)   Run 23 (1.2)   Run 42 (1.4)
+=========================================== ============== ============== ==============
+Logic cells, buffers and ties excluded      48,926         48,926         50,485
+Cell area after the ECO (sign-off)          1.319 mm2      1.234 mm2      1.260 mm2
+Utilization with tree, repair and ECO cells 57.76%         56.66%         57.00%
+Wire length                                 7.03 m         6.94 m         7.02 m
+Power at full load, typical corner          66.43 mW       50.49 mW       51.97 mW
+=========================================== ============== ============== ==============
 
 11 Clocking and Timing Budgets
 ==============================
@@ -1292,10 +1292,11 @@ takes it. The branch means spread by about a nanosecond at the tree
 stage, which the derate allowance does not cover and the repair stages
 absorb on the paths that cross.
 
-Release 1.4 misses this budget: its last finished layout (run 41) reads
-5.673 ns at the slow corner and 2.249 ns at the fast corner (own clock
-report on its ECO database). The miss stands in ``signoff/pending`` with the
-causes found so far (review finding F13; run 41's record, section 5):
+Release 1.4 misses this budget: its signed layout (run 42) reads 5.673
+ns at the slow corner and 2.249 ns at the fast corner (own clock report
+on its ECO database), as run 41's did. The miss stands in
+``signoff/pending`` with the causes found so far (review finding F13;
+run 41's record, section 5):
 the tree builder's own latency, and the macro taps of section 11.2,
 which hang up to 1.6 mm of wire on nets of the root tree.
 

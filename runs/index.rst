@@ -42,6 +42,7 @@ Run   Commit  Stage        WNS (ns)  TNS (ns)   Hold     Overflow   DRC   Logic 
 39    (17)    ECO          -0.372    -1.261     -0.059   9          --    50,485      --
 40    (18)    ECO          +0.168    0          +0.068   --         --    50,485      --
 41    aec0a1c ECO          +0.168    0          +0.068   0          0     --          --
+42    10821d3 ECO          +0.168    0          +0.068   0          0     50,485      --
 ===== ======= ============ ========= ========== ======== ========== ===== =========== ==========
 
 (1) RTL as of 18:53 on the day of the first runs, between commit 3f6e80a
@@ -138,6 +139,14 @@ extractions apart) on run 39's final database, with the views
 extraction. The overflow of the first closing check's incremental
 global route (which warned GRT-0115) was not read before its logs were
 lost. No sign-off.
+
+Run 42 is ``make signoff JOBS=14 SIGNOFF_ARGS=--record`` in a clean
+clone of 10821d3 at 12 threads, the signed layout of release 1.4
+(``42_release_1_4.rst``). It differs from run 41 only in the supply
+ring's TopMetal1 and TopMetal2 shapes and VSS taps. Its figures are
+sign-off's slack group (SIGNOFF PASS); the overflow is the global-route
+stage's, since the first closing check's incremental global route
+warned GRT-0115 and printed no count.
 
 Run 41 is ``make signoff JOBS=8 FLOW_THREADS=8 SIGNOFF_ARGS=--record``
 in a clean clone of aec0a1c, release 1.4's last finished layout

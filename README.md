@@ -10,26 +10,25 @@ leave in sequence order on a 64-bit valid/ready stream to the GFP demapper.
 The block is one flat level in IHP SG13G2 at 103 MHz, with twelve
 RM_IHPSG13_1P_1024x64_c2_bm_bist macros.
 
-![Routed layout of release 1.4, not signed off (run 41)](runs/41_route.png)
+![Routed layout of release 1.4 (run 42)](runs/42_route.png)
 
 The picture shows the twelve banks in three columns of four, with their
 pins facing the bands between the rows, and the routed standard cells of
 release 1.4 after the ECO, fill left out (`make picture
-PICTURE_STAGE=7_eco` on run 41's database). The root clock gates and
+PICTURE_STAGE=7_eco` on run 42's database). The root clock gates and
 their enable logic sit in the centre band.
 
-**Status: release 1.3 is the signed release, and release 1.4, the RTL
-of this revision, is not signed off.** Release 1.3 is run 28, commit
-3d792b8, with its views built at commit 7766321. Release 1.4's last
-finished layout is run 41 (`runs/41_release_1_4.rst`): `make signoff`
-in a clean clone of commit aec0a1c built every result to the hand-off
-views, with setup +0.168 ns and hold +0.068 ns at the fast corner on
-the ECO stage's own extraction, 0 detailed-routing violations and 0
-antenna nets. Its sign-off run had no verdict when the run was stopped,
-so no sign-off figure of release 1.4 is recorded. The mean insertion
-delay of clk reads 5.673 ns at the slow corner on its ECO database (own
-clock report), against at most 5.0 ns (section 11.1); it stands in
-`signoff/pending` (review finding F13).
+**Status: release 1.4, the RTL and flow of this revision, is signed
+off.** Release 1.4 is run 42 (`runs/42_release_1_4.rst`): `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of commit 10821d3 built
+every result to the hand-off views and ended with SIGNOFF PASS, and
+every own script and hand-off check passed. Its supply ring keeps the
+kit's rule TM2.bR (0 markers on its GDS, own check). One target is
+missed: the mean insertion delay of clk reads 5.673 ns at the slow
+corner on its ECO database (own clock report), against at most 5.0 ns
+(section 11.1); it stands in `signoff/pending` (review finding F13).
+Release 1.3 (run 28, commit 3d792b8, views built at commit 7766321) is
+the previous signed release.
 
 Release 1.4 is laid out as a new run from the RTL, in the outline fixed
 at the freeze, so it keeps the block's footprint (die 3464.16 x 2328.48
@@ -71,42 +70,46 @@ with the ECO stage's extraction; release 1.2's from the script of commit
 80a9d10 on run 23's views, release 1.3's on run 26's database, which
 equals run 28's byte for byte). Release 1.3's figures are those of run
 28, `make signoff` in a clean clone of commit 3d792b8, with its sign-off
-run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4 is
-not in the table, since it is not signed off; its last finished layout,
-run 41, gives its figures in its record (`runs/41_release_1_4.rst`).
+run of `signoff/vcat_ddc_eco.toml` and its own scripts. Release 1.4's
+figures are those of run 42, `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of commit 10821d3, its own scripts, and `make
+clock-report-signed`, `make clock-layers` and the TM2.bR script run on
+its results (`runs/42_release_1_4.rst`). `runs/signoff.csv` is written
+by the sign-off command's `--record`: its vcat_ddc rows by run 42, its
+vcat_ddc_eco rows by release 1.3's sign-off run.
 
-| Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) |
-|---|---|---|---|---|
-| Full-load standard-cell power, own script | <= 53.3 mW for release 1.2 | 66.68 mW | 50.72 mW (-23.9%) | 50.72 mW (50.715, run 28) |
-| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 mW) | 8.19% (4.156 mW) | 8.19% (4.156 mW, run 28) |
-| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 mW) | 40.04% (20.307 mW) | 40.05% (20.309 mW, run 28) |
-| Sign-off power, full load (typical) | recorded | 66.43 mW | 50.49 mW | 50.48 mW (run 28) |
-| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112, run 28) |
-| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | 0 and 0 | 0 and 0 (run 28) |
-| Mean insertion delay of clk, slow / fast (own clock report) | <= 5.0 ns slow (section 11.1) | 5.168 / 2.034 ns, a miss | 4.832 / 1.898 ns | 4.832 / 1.898 ns (run 26's database) |
-| Insertion delay of clk by branch, slow / fast (own clock report) | reported | slow only | branch means 4.223 to 5.498 ns slow, 1.687 to 2.160 ns fast; every pin 3.924 to 6.319 ns slow, 1.568 to 2.455 ns fast | as release 1.2 in every figure (run 26's database) |
-| Setup, signed off | >= 0; release 1.2: >= +0.117 ns, recovery included | +0.136 ns | +0.125 ns (g_bank[6].u_bank.head_pointer to u_xbar_out.out_data[11]) | +0.1253 ns (run 28, same endpoint) |
-| Recovery (rst_n), signed off | >= 0; release 1.2: >= +0.117 ns or listed with its cause | +0.117 ns | +0.055 ns, lower: see the status above | +0.0545 ns (run 28), lower: as release 1.2 |
-| Hold and removal, signed off | >= 0; release 1.2: hold >= +0.038 ns | hold +0.038 ns, removal +0.210 ns | hold +0.076 ns, removal +0.212 ns | hold +0.0760 ns, removal +0.2121 ns (run 28) |
-| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 / 0.259 / 0.210 ns (slow, typical, fast) | 0.414 / 0.239 / 0.205 ns | 0.414 ns slow (run 28) |
-| Clock slew at typical | <= 150 ps | 134.8 ps | 136.3 ps | 136.3 ps (run 28) |
-| Fanout, capacitance, slew | Liberty limits | no pin over | no pin over | no pin over (run 28) |
-| Global routing overflow | 0 | 0 | 0 | 0 (incremental, run 28) |
-| Detailed routing | no violation | 0 | 0 | 0 (run 28) |
-| Antennas | none over the ratio | 0 nets | 0 nets | 0 nets, one diode added (run 28) |
-| Static IR drop at full-load power | <= 1.6% | 0.74% VDD (8.91 mV), 0.77% VSS (9.25 mV) | 0.58% VDD (6.97 mV), 0.61% VSS (7.34 mV) | 0.61% (7.34 mV, run 28) |
-| DRC (sign-off's deck run; TM2.bR under Known issues), LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) | pass (run 28; equivalence against the patched RTL's synthesis) |
-| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | 11.354 | 11.354 (run 28) |
-| Testbench runs on the RTL; gate-level runs | all pass | 8 of 8; 16 of 16 | 8 of 8; 16 of 16 | 8 of 8 on the patched RTL; 16 of 16 (run 28) |
-| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | pass (27 of 30, 18 of 20) | pass (27 of 30, 18 of 20, run 28) |
-| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | 48,926 (same RTL) | 48,926 and the 18 that the ECO added (not counted again) |
-| Utilization at floorplan (with every cell) | 53% | 53.04% (57.76%) | 53.04% (56.66%) | 53.04% (56.67%, run 28) |
-| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | 8 chains of 1,139 flops | 8 chains of 1,139 flops, order unchanged (run 28) |
-| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (run 28: 1,299 shift cycles; 84 control bits known; 20,497 cycles, the stuck bit in bank 5 reported) |
-| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps (run 28) |
-| Clock wire (`make clock-layers`) | none on Metal4 over a bank | 793 mm (run 20, the rebuild of release 1.1) | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks (run 26's database) |
-| Flow, 8 threads | within a session | 2 h 56 min to the ECO views (run 20) | 2 h 32 min to the ECO views, 2 h 38 min to the hand-off views | release 1.2's database 3 h 10 min, then 32 min to release 1.3's views (run 28) |
-| ECO stage | -- | 97 min (run 20) | 53 min | functional ECO 19.6 min (run 28) |
+| Target | Limit | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 28) | Release 1.4 (run 42) |
+|---|---|---|---|---|---|
+| Full-load standard-cell power, own script | <= 53.3 mW for release 1.2 | 66.68 mW | 50.72 mW (-23.9%) | 50.72 mW (50.715, run 28) | 52.21 mW (52.206) |
+| Idle standard-cell power / full load | <= 15% | 11.05% (7.367 mW) | 8.19% (4.156 mW) | 8.19% (4.156 mW, run 28) | 9.41% (4.911 mW) |
+| Quarter-load standard-cell power / full load | <= 45% | 41.32% (27.552 mW) | 40.04% (20.307 mW) | 40.05% (20.309 mW, run 28) | 41.66% (21.748 mW) |
+| Sign-off power, full load (typical) | recorded | 66.43 mW | 50.49 mW | 50.48 mW (run 28) | 51.97 mW |
+| Flip-flops behind clock gates | >= 90% | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112) | 98.22% (8,950 of 9,112, run 28) | 98.24% (9,053 of 9,215) |
+| Chip selects of unprovisioned banks, idle and quarter | none | 0 and 0 | 0 and 0 | 0 and 0 (run 28) | 0 and 0 |
+| Mean insertion delay of clk, slow / fast (own clock report) | <= 5.0 ns slow (section 11.1) | 5.168 / 2.034 ns, a miss | 4.832 / 1.898 ns | 4.832 / 1.898 ns (run 26's database) | 5.673 / 2.249 ns, a miss (`signoff/pending`) |
+| Insertion delay of clk by branch, slow / fast (own clock report) | reported | slow only | branch means 4.223 to 5.498 ns slow, 1.687 to 2.160 ns fast; every pin 3.924 to 6.319 ns slow, 1.568 to 2.455 ns fast | as release 1.2 in every figure (run 26's database) | branch means 4.461 to 6.289 ns slow, 1.831 to 2.479 ns fast; every pin 4.388 to 7.001 ns slow, 1.784 to 2.911 ns fast |
+| Setup, signed off | >= 0; release 1.2: >= +0.117 ns, recovery included | +0.136 ns | +0.125 ns (g_bank[6].u_bank.head_pointer to u_xbar_out.out_data[11]) | +0.1253 ns (run 28, same endpoint) | +0.168 ns (u_h4_extract.lom_event[1] to the register file's clock gate) |
+| Recovery (rst_n), signed off | >= 0; release 1.2: >= +0.117 ns or listed with its cause | +0.117 ns | +0.055 ns, lower: see the status above | +0.0545 ns (run 28), lower: as release 1.2 | +0.602 ns |
+| Hold and removal, signed off | >= 0; release 1.2: hold >= +0.038 ns | hold +0.038 ns, removal +0.210 ns | hold +0.076 ns, removal +0.212 ns | hold +0.0760 ns, removal +0.2121 ns (run 28) | hold +0.068 ns, removal +0.114 ns |
+| Port skew on clk (port registers within 0.5 ns of the clock's mean) | <= 0.5 ns | 0.417 / 0.259 / 0.210 ns (slow, typical, fast) | 0.414 / 0.239 / 0.205 ns | 0.414 ns slow (run 28) | 0.377 / 0.385 / 0.357 ns |
+| Clock slew at typical | <= 150 ps | 134.8 ps | 136.3 ps | 136.3 ps (run 28) | 105.0 ps |
+| Fanout, capacitance, slew | Liberty limits | no pin over | no pin over | no pin over (run 28) | no pin over |
+| Global routing overflow | 0 | 0 | 0 | 0 (incremental, run 28) | 0 at the global-route stage; the first closing check's incremental route warned GRT-0115 and printed no count |
+| Detailed routing | no violation | 0 | 0 | 0 (run 28) | 0 |
+| Antennas | none over the ratio | 0 nets | 0 nets | 0 nets, one diode added (run 28) | 0 nets |
+| Static IR drop at full-load power | <= 1.6% | 0.74% VDD (8.91 mV), 0.77% VSS (9.25 mV) | 0.58% VDD (6.97 mV), 0.61% VSS (7.34 mV) | 0.61% (7.34 mV, run 28) | 0.55% VDD (6.62 mV), 0.64% VSS (7.72 mV) |
+| DRC (sign-off's deck run; TM2.bR under Known issues), LVS, equivalence | clean | pass (DRC: the kit's main deck) | pass (DRC: the kit's main deck) | pass (run 28; equivalence against the patched RTL's synthesis) | pass; TM2.bR 0 markers (own check, `make wide-space-check`'s script) |
+| Throughput (bench_cycles_per_word) | <= 11.5 | 11.354 | 11.354 | 11.354 (run 28) | 11.354 |
+| Testbench runs on the RTL; gate-level runs | all pass | 8 of 8; 16 of 16 | 8 of 8; 16 of 16 | 8 of 8 on the patched RTL; 16 of 16 (run 28) | 12 of 12; 24 of 24 |
+| Line and branch coverage, mutants | >= 90%; 26 of 30 and 14 of 20 | pass | pass (27 of 30, 18 of 20) | pass (27 of 30, 18 of 20, run 28) | pass (27 of 30, 18 of 20) |
+| Logic cells (buffers and ties excluded) | planned 32,000, ceiling 64,000 | 48,926 | 48,926 (same RTL) | 48,926 and the 18 that the ECO added (not counted again) | 50,485 |
+| Utilization at floorplan (with every cell) | 53% | 53.04% (57.76%) | 53.04% (56.66%) | 53.04% (56.67%, run 28) | 53.23% (57.00%) |
+| Scan chains | 8, balanced within 10% | 8 chains of 1,139 flops | 8 chains of 1,139 flops | 8 chains of 1,139 flops, order unchanged (run 28) | 8 chains of 1,151 to 1,152 flops |
+| Scan shift, four-state reset, netlist BIST | pass | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (1,299 shift cycles; 84 control bits known; 12 banks in 20,497 cycles, a stuck bit in bank 5 reported) | pass (run 28: 1,299 shift cycles; 84 control bits known; 20,497 cycles, the stuck bit in bank 5 reported) | pass (1,312 shift cycles; 84 control bits known; 20,497 cycles, the stuck bit in bank 5 reported) |
+| Hand-off timing against sign-off | within 5 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps | all 24 figures equal to 0.1 ps (run 28) | all 24 figures equal to 0.1 ps |
+| Clock wire (`make clock-layers`) | none on Metal4 over a bank | 793 mm (run 20, the rebuild of release 1.1) | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks | 760 mm, 0 on Metal4 and 0.56 mm on Metal5 over banks (run 26's database) | 834 mm, 0 on Metal4 and 0.10 mm on Metal5 over banks |
+| Flow, 8 threads | within a session | 2 h 56 min to the ECO views (run 20) | 2 h 32 min to the ECO views, 2 h 38 min to the hand-off views | release 1.2's database 3 h 10 min, then 32 min to release 1.3's views (run 28) | 3 h 0 min to the hand-off views at 12 threads |
+| ECO stage | -- | 97 min (run 20) | 53 min | functional ECO 19.6 min (run 28) | 86 min |
 
 ## Known issues
 
@@ -120,11 +123,18 @@ run 41, gives its figures in its record (`runs/41_release_1_4.rst`).
   signed releases 1.1 to 1.3 (runs 19, 23 and 28) have the same ring
   from the same script in the same outline, so their GDS carry the same
   2 markers; their GDS were not checked again. From commit 10821d3 the
-  two edges stand 5.0 um apart.
+  two edges stand 5.0 um apart, and the GDS of release 1.4 (run 42) has
+  0 markers by the project's own check.
 
 ## Known weaknesses
 
 The following are not caught by any check of the project:
+
+* Of the kit's recommended rules, which the sign-off command's deck run
+  does not report, only TM2.bR is checked, by the project's own
+  scripts. The deck's other recommended rules (MIM.gR and those of the
+  pads and npn transistors) concern devices that the block does not
+  draw, and were read in the deck, not run.
 
 * The AHB slave and register file are released by rst_n (HRESETn)
   without a synchronizer. Their recovery and removal are timed against
